@@ -54,5 +54,8 @@ check-top-floorplan:
 early-slice: slice-gpl
 	signoff run signoff/fmt_slice.toml --early $(SLICE_RESULTS)/3_2_scan_stitch.odb --out build/tests/early-fmt_slice
 
+# The routed slice's views do not exist yet here, so the top is judged against the placed ones.
 early-top: top-synth
-	signoff run signoff/alstonite_fmt.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/tests/early-alstonite_fmt
+	@mkdir -p build/tests
+	sed 's|build/fmt_slice/views/|build/fmt_slice/views_placed/|' signoff/alstonite_fmt.toml > build/tests/alstonite_fmt_early.toml
+	signoff run build/tests/alstonite_fmt_early.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/tests/early-alstonite_fmt

@@ -39,9 +39,3 @@ set_input_delay {*}$outside -max 450 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-
-# With scan_en low a flop ignores its scan input, so the chain ends at the pins carry no
-# functional setup path. They cross the die unregistered and are timed in the shift mode.
-# Hold stays checked.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]

@@ -1,6 +1,7 @@
 # Slice back end
 
 SLICE_FINAL = $(FMT_ROOT)/build/fmt_slice/final
+SLICE_VIEWS = $(FMT_ROOT)/build/fmt_slice/views
 
 .PHONY: slice-cts slice-grt slice-route slice-final slice-final-views slice-signoff slice-routed-picture
 
@@ -16,23 +17,23 @@ slice-route: slice-grt
 
 # Fill, then stream the final DEF next to itself, so that the layer tech file finds the LEFs from there
 slice-final: slice-route
-	@$(call slice_stage,6_final,fmt_slice/finish,5_2_route.odb)
+	@$(call slice_stage,6_final,finish,5_2_route.odb)
 	@$(STAGE) $(SLICE_FINAL)/6_final_gds.stamp $(SLICE_FINAL)/6_final.def -- \
 	  $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) RESULTS_DIR=$(SLICE_FINAL) do-gds
 
-# Views of the routed slice for the top
+# Views of the routed slice for the top's back end and sign-off, and for hand-off
 # The abstract comes from the placed stage's script, pointed at the final database. Liberty is
 # written one corner a session, on the final parasitics.
-final_view = $(STAGE) $(SLICE_VIEWS)/final_$(1).stamp \
+final_view = $(STAGE) $(SLICE_VIEWS)/$(1).stamp \
   $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/fmt_slice/final_views.tcl \
   $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.spef -- \
-  $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/fmt_slice/final_views.tcl RUN_LOG_NAME_STEM=final_views_$(1) VIEW_CORNER=$(1)
+  $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/fmt_slice/final_views.tcl RUN_LOG_NAME_STEM=final_views_$(1) VIEW_CORNER=$(1) SLICE_VIEW_DIR=$(SLICE_VIEWS)
 
 slice-final-views: slice-final
-	@$(STAGE) $(SLICE_VIEWS)/final_lef.stamp \
+	@$(STAGE) $(SLICE_VIEWS)/lef.stamp \
 	  $(SLICE_CONFIG) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/fmt_slice/views.tcl $(SLICE_FINAL)/6_final.odb -- \
 	  $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/fmt_slice/views.tcl RUN_LOG_NAME_STEM=final_views_lef \
-	  VIEW_CORNER=lef RESULTS_DIR=$(SLICE_FINAL) SLICE_VIEW_STAGE=6_final
+	  VIEW_CORNER=lef RESULTS_DIR=$(SLICE_FINAL) SLICE_VIEW_STAGE=6_final SLICE_VIEW_DIR=$(SLICE_VIEWS)
 	@$(call final_view,SS)
 	@$(call final_view,TT)
 	@$(call final_view,FF)

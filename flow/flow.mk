@@ -37,9 +37,9 @@ slice-place: slice-floorplan
 slice-check: slice-place
 	$(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# Slice views for the top, one corner a session
-SLICE_VIEWS = $(FMT_ROOT)/build/fmt_slice/views
-view_stage = $(STAGE) $(SLICE_VIEWS)/$(1).stamp \
+# Placed slice views for the top's synthesis and placement, one corner a session
+SLICE_PLACED_VIEWS = $(FMT_ROOT)/build/fmt_slice/views_placed
+view_stage = $(STAGE) $(SLICE_PLACED_VIEWS)/$(1).stamp \
   $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/fmt_slice/views.tcl $(SLICE_RESULTS)/3_3_repair.odb -- \
   $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/fmt_slice/views.tcl RUN_LOG_NAME_STEM=views_$(1) VIEW_CORNER=$(1)
 
@@ -55,18 +55,18 @@ slice-views: slice-place
 TOP_CONFIG = $(FLOW_DIR)/alstonite_fmt/config.mk
 TOP_RESULTS = $(FMT_ROOT)/build/alstonite_fmt/results/asap7/alstonite_fmt/base
 TOP_SDC = $(FMT_ROOT)/constraints/alstonite_fmt_func.sdc $(FMT_ROOT)/constraints/alstonite_fmt_shift.sdc
-TOP_VIEWS = $(SLICE_VIEWS)/fmt_slice.lef $(SLICE_VIEWS)/fmt_slice_SS.lib $(SLICE_VIEWS)/fmt_slice_FF.lib
+TOP_PLACED_VIEWS = $(SLICE_PLACED_VIEWS)/fmt_slice.lef $(SLICE_PLACED_VIEWS)/fmt_slice_SS.lib $(SLICE_PLACED_VIEWS)/fmt_slice_FF.lib
 
 # Run an own top stage: name, script, input database or netlist
 top_stage = $(STAGE) $(TOP_RESULTS)/$(1).stamp \
-  $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/$(2).tcl $(TOP_RESULTS)/$(3) -- \
-  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/$(2).tcl RUN_LOG_NAME_STEM=$(1)
+  $(TOP_CONFIG) $(TOP_SDC) $(TOP_PLACED_VIEWS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/$(2).tcl $(TOP_RESULTS)/$(3) -- \
+  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/$(2).tcl RUN_LOG_NAME_STEM=$(1) SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place
 
 top-synth: slice-views
-	@$(STAGE) $(TOP_RESULTS)/1_synth.stamp $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) $(SLICE_RTL) $(FLOW_DIR)/synth_keep.tcl $(FLOW_DIR)/alstonite_fmt/synth_canonicalize.tcl -- \
-	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) clean_synth synth
+	@$(STAGE) $(TOP_RESULTS)/1_synth.stamp $(TOP_CONFIG) $(TOP_SDC) $(TOP_PLACED_VIEWS) $(SLICE_RTL) $(FLOW_DIR)/synth_keep.tcl $(FLOW_DIR)/alstonite_fmt/synth_canonicalize.tcl -- \
+	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) clean_synth synth SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
 	@mkdir -p $(FMT_ROOT)/build/alstonite_fmt/synth
 	@cp -p $(TOP_RESULTS)/1_2_yosys.v $(FMT_ROOT)/build/alstonite_fmt/synth/1_synth.v
 

@@ -6,9 +6,11 @@ SIGNOFF_OWN_ITEMS = flat_timing vt ir_sum latency xcheck scan top_scan floorplan
 .PHONY: signoff signoff-start signoff-slice signoff-top signoff-own $(addprefix signoff-own-,$(SIGNOFF_OWN_ITEMS))
 
 # Every item runs, even after a failure, so that the summary lists them all.
-# The layouts come from slice-final and top-final, which the back-end flow defines.
-signoff: signoff-start slice-final top-final
-	-@$(MAKE) --no-print-directory signoff-slice
+# The layouts come from slice-final and top-final, which the back-end flow defines. The slice's
+# sign-off runs beside the top's back end, which needs only the slice's views.
+signoff: signoff-start
+	@$(MAKE) --no-print-directory slice-final-views
+	-@$(MAKE) --no-print-directory -j 2 signoff-slice top-final
 	-@$(MAKE) --no-print-directory signoff-top
 	-@$(MAKE) --no-print-directory -k signoff-own
 	@$(SIGNOFF_STEP) --verdict slice top $(SIGNOFF_OWN_ITEMS)

@@ -88,4 +88,4 @@ export HOLD_MARGIN = 6
 export HOLD_BUFFERS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Final database and GDS
-export TOP_FINAL = $(WORK_HOME)/final
+export FINAL_DIR = $(WORK_HOME)/final

@@ -47,8 +47,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $period -offset $m6_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 8.64 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 17.28 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 17.28 -offset 4.0
+# The kit caps M8 and M9 at 2 um wide, so the slices' 28 mW each reach the bumps within the 1.5% budget
+# only at a pitch this fine. At 8.64 um the drop was 1.57% and at 17.28 um 2.74%.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 5.76 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 5.76 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

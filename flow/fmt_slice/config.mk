@@ -45,8 +45,9 @@ export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
-# Empty until RTL freeze: the floorplan then sizes the die from the netlist for the target utilization.
-export SLICE_DIE =
+# Fixed at RTL freeze to what the floorplan derives from the netlist for the target utilization. Left
+# empty, the floorplan derives it again.
+export SLICE_DIE = 0 0 103.68 125.28
 export UTILIZATION_TARGET = 48
 export UTILIZATION_TOLERANCE = 4
 export ECO_CELLS = 2000
@@ -68,7 +69,10 @@ export SCAN_CHAIN_LIMIT = 1000
 export SCAN_PORT_OFFSET = 0
 
 # Views for the top
+# The placed views serve the top's synthesis and placement, and the final views its back end and
+# sign-off, so each set has its own folder.
 export SLICE_VIEW_STAGE = 3_3_repair
+export SLICE_VIEW_DIR = $(WORK_HOME)/views_placed
 
 # ---------------------------------------------------------------------------
 # Back end: clock tree, routing, final database and final views
@@ -94,4 +98,4 @@ export HOLD_MARGIN = 12
 export HOLD_BUFFERS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Final database and GDS
-export SLICE_FINAL = $(WORK_HOME)/final
+export FINAL_DIR = $(WORK_HOME)/final

@@ -9,52 +9,9 @@ source $::env(FASTROUTE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 check_constrained
 
-# Repair slew, capacitance and fanout
-estimate_parasitics -placement
-repair_design
-
-# Legalize
-detailed_placement
-check_placement
-
-# Repair setup at the slow corner
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-
-# Legalize again and connect the new cells' supplies
-detailed_placement
-optimize_mirroring
-check_placement
-global_connect
-check_supplies
-
-# Report timing at the slow corner
-estimate_parasitics -placement
-set report $::env(REPORTS_DIR)/3_3_repair.rpt
-report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay min -corner ss -digits 1 >> $report
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
+repair_placed
 
 # Report the worst slack into each pipeline register group
-proc group_slack {label pattern} {
-  set worst ""
-  foreach cell [get_cells -quiet $pattern] {
-    set pin [get_pins -quiet [get_full_name $cell]/D]
-    if {$pin eq ""} continue
-    set slack [get_property $pin slack_max]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  if {$worst eq ""} {
-    return 0
-  }
-  puts [format "slack into %-24s %8.1f ps" $label $worst]
-  return 1
-}
 group_slack "compress" u_compress.*
 set stage 1
 while {[group_slack "sorter stage $stage" u_sorter.g_stage?[expr {$stage - 1}]?.*]} {
@@ -67,19 +24,6 @@ group_slack "event builder" u_event_builder.*
 
 # Report area, utilization and threshold voltages
 report_design_area
-set block [ord::get_db_block]
-set flavours {L 0 R 0 SL 0}
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
-    dict incr flavours $flavour
-    incr cells
-  }
-}
-dict for {flavour number} $flavours {
-  puts [format "cells %-2s %6d  %5.1f%%" $flavour $number [expr {100.0 * $number / $cells}]]
-}
+report_flavours
 
 write_stage 3_3_repair

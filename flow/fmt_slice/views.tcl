@@ -2,7 +2,7 @@
 
 source $::env(FMT_FLOW)/common.tcl
 
-set views $::env(WORK_HOME)/views
+set views $::env(SLICE_VIEW_DIR)
 file mkdir $views
 set stage $::env(SLICE_VIEW_STAGE)
 

@@ -1,4 +1,4 @@
-# Slice fill and final database
+# Fill and final database
 
 source $::env(FMT_FLOW)/common.tcl
 
@@ -16,7 +16,7 @@ global_connect
 check_supplies
 
 # Write the final database
-set final $::env(SLICE_FINAL)
+set final $::env(FINAL_DIR)
 file mkdir $final
 write_db $final/6_final.odb
 puts "wrote $final/6_final.odb"
@@ -48,6 +48,9 @@ set report $::env(REPORTS_DIR)/6_final.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
 foreach corner $::env(CORNERS) {
   report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 >> $report
+  puts "corner $corner"
+  report_checks -path_delay max -corner $corner -format slack_only
+  report_checks -path_delay min -corner $corner -format slack_only
 }
 report_tns
 report_wns
