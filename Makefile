@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/top_backend.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 .PHONY: all test model check-cases check-latency check-xcheck check-scan check-top-floorplan slice-gpl check-floorplan early-slice early-top
 

@@ -16,7 +16,10 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # Port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without the driver, because write_timing_model adds its delay to every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets against the mean clock arrival
