@@ -13,13 +13,12 @@ command writes. The design is signed off when both runs end in
 Running it
 ----------
 
-``make signoff`` builds the final layouts through the targets ``slice-final``
-and ``top-final`` of the back-end flow, then runs the slice's sign-off, the
-top's sign-off and the own checks in that order. The slice must come first,
-because the top's ``levels`` check reads the slice's run. Every item runs even
-when an earlier one fails, so that one run shows all the work that is left.
-Until the back-end flow defines ``top-final``, make stops with
-``No rule to make target 'top-final'``.
+``make signoff`` builds the slice through its routed views
+(``slice-final-views``), then runs the slice's sign-off beside the top's back
+end (``top-final``), then the top's sign-off and the own checks. The slice must
+come before the top's sign-off, because the top's ``levels`` check reads the
+slice's run. Every item runs even when an earlier one fails, so that one run
+shows all the work that is left.
 
 You can run one part alone:
 
@@ -39,28 +38,34 @@ write their reports in ``build/signoff/fmt_slice/`` and
 Own checks
 ----------
 
-============  ==========================================================  ==========================
-Item          Command                                                     Passes when
-============  ==========================================================  ==========================
-flat_timing   ``sh tests/run_flat_timing.sh``                             setup and hold slack are
-                                                                          not negative in either
-                                                                          mode at SS and FF
-vt            ``openroad -exit tests/check_vt.tcl``                       SLVT is at most 32% of
-                                                                          the logic cells of each
-                                                                          level and of the chip
-ir_sum        ``python3 tests/check_ir_sum.py``                           slice plus top static IR
-                                                                          drop is at most 2% on
-                                                                          each rail
-latency       ``sh tests/run_latency.sh``                                 region latency at most 16
-                                                                          cycles, input latency at
-                                                                          most 4
-xcheck        ``sh tests/run_xcheck.sh``                                  no control output is
-                                                                          unknown after reset
-scan          ``sh tests/run_scan.sh build/fmt_slice/final/6_final.odb    every chain of the final
-              fmt_slice 10``                                              slice shifts correctly
-floorplan     ``make check-floorplan``                                    the floorplan and scan
-                                                                          targets hold
-============  ==========================================================  ==========================
+=============  ============================================================  ============================
+Item           Command                                                       Passes when
+=============  ============================================================  ============================
+flat_timing    ``sh tests/run_flat_timing.sh``                               setup and hold slack are not
+                                                                             negative in either mode at
+                                                                             SS and FF
+vt             ``openroad -exit tests/check_vt.tcl``                         SLVT is at most 32% of the
+                                                                             logic cells of each level
+                                                                             and of the chip
+ir_sum         ``python3 tests/check_ir_sum.py``                             slice plus top static IR
+                                                                             drop is at most 2% on each
+                                                                             rail
+latency        ``sh tests/run_latency.sh``                                   region latency at most 16
+                                                                             cycles, input latency at
+                                                                             most 4
+xcheck         ``sh tests/run_xcheck.sh``                                    no control output is unknown
+                                                                             after reset
+scan           ``sh tests/run_scan.sh SLICE_ODB fmt_slice 10`` on the final  every chain of the final
+               slice                                                         slice shifts correctly
+top_scan       ``sh tests/run_scan.sh TOP_ODB alstonite_fmt 46 SLICE_ODB``   every chain of the final top
+               on the final databases of both levels                         shifts correctly, through
+                                                                             the slices
+floorplan      ``make check-floorplan``                                      the slice's floorplan and
+                                                                             scan targets hold
+top_floorplan  ``make check-top-floorplan CHECK_DB=TOP_ODB`` on the top's    the top's channels, pins,
+               final database                                                orientations and M6 bands
+                                                                             hold
+=============  ============================================================  ============================
 
 Every check fails when an input is missing or cannot be read, and prints a
 line that starts with the check's name and ``FAIL``.

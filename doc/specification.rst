@@ -419,7 +419,8 @@ Slice die, 103.68 x 125.28 um              12,989
 The core keeps 1.22 times as high as wide, and its sides are rounded up to the
 placement grid, so the drawn core leaves 8,852 um2 for cells and the planned
 utilization is 47.4%. The die adds a 1.08 um margin on every side. The outline
-is fixed at RTL freeze.
+was fixed at RTL freeze as ``SLICE_DIE`` in the slice's flow settings, so the
+floorplan no longer derives it from the netlist.
 
 Top
 ~~~
@@ -443,6 +444,37 @@ carry no metal of either level, across the whole die from the west edge to the
 east one, for the chip's trigger-timing and monitoring buses. The north slices
 sit 15 band periods (129.6 um) above the south ones, so one band pattern runs through
 both pairs, the spine and the channels.
+
+Power grid
+~~~~~~~~~~
+
+Both grids feed the cells from M1 and M2 rails under M5 straps every 5.4 um.
+The slice's grid ends in M6 straps, one VDD and VSS pair each 8.64 um band
+period, placed in the two thirds of M6 that the bands leave free. These straps
+are the slice's supply pins. The banks' M4 pins join the M5 straps over them.
+
+The top repeats the M6 straps on the same offset over the spine and channels,
+so they line up with the slices' pins, and adds M7 straps every 8.64 um over
+the whole die, which join the slices' M6 pins. M8 and M9 carry 1.6 um straps in
+VDD and VSS pairs every 5.76 um. The kit allows M8 and M9 at most 2 um wide,
+and the slices' current (about 40 mA each) must reach the bumps within the
+top's 1.5% drop budget, so the pitch is this fine. The M9 straps are the
+top's supply pins.
+
+The package's bumps are 16 um pads, one for each rail every 51.84 um in x and
+50 um in y, each centred on an M9 strap of its net. Sign-off feeds every rail at
+the points where the M9 straps of its net run under a pad.
+``flow/alstonite_fmt/bumps.py`` derives these points from the grid and writes
+them into the top's sign-off configuration, so it must be run again whenever
+the grid's pitch or offset changes.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that fixed the slice's outline. Any later RTL
+change needs a reason from a report, a review finding or a failing test, and
+is recorded in the runs folder with it. The planned change below lands as an
+ECO on the frozen database, with its RTL as a patch.
 
 Planned change
 --------------

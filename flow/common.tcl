@@ -138,3 +138,150 @@ proc repair_placed {} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# Open a stage on the previous stage's database, with the routing layers set
+proc open_stage {input {tree_built 0}} {
+  read_libraries
+  read_db $::env(RESULTS_DIR)/$input
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
+  read_constraints
+  source $::env(FASTROUTE_TCL)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+}
+
+# Buffer the ports
+# buffer_ports leaves out an input under case analysis, so scan_en gets its buffer by hand.
+proc buffer_all_ports {} {
+  buffer_ports
+  set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$scan_enable getName]] -buffer_name scan_en_port_buffer
+}
+
+# Place the cells, connect the new buffers' supplies and write the placed stage
+proc place_cells {} {
+  global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  global_connect
+  check_supplies
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_tns
+  write_stage 3_1_place
+}
+
+# Write a stage's worst paths to its report and print its slack and area
+proc report_stage {name} {
+  set report $::env(REPORTS_DIR)/$name.rpt
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_design_area
+}
+
+# Route in detail, repair antennas, and write the routed stage
+# The database is written before it is judged, so that a failed route can be inspected, but the
+# stage then leaves no stamp.
+proc route_detailed {} {
+  if {![grt::have_routes]} {
+    error "5_1_grt.odb holds no global routes"
+  }
+  set drc_report $::env(REPORTS_DIR)/5_2_route_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
+  detailed_route {*}$route_args
+
+  # Repair antennas and route again, up to three rounds
+  set round 0
+  while {[check_antennas] > 0 && $round < 3} {
+    incr round
+    puts "antenna repair, round $round"
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt]
+
+  # Count what is left
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  puts "router markers: $markers"
+  puts "antenna violations: $antennas"
+  report_design_area
+
+  write_stage 5_2_route
+  if {![design_is_routed]} {
+    error "$::env(DESIGN_NAME) has unrouted nets"
+  }
+  if {$markers > 0 || $antennas > 0} {
+    error "routing left $markers markers and $antennas antenna violations"
+  }
+}
+
+# List a bus's port names in bit order
+proc bus {name} {
+  set bits {}
+  foreach port [get_ports -quiet $name\[*\]] {
+    regexp {\[(\d+)\]$} [get_name $port] -> bit
+    lappend bits [list $bit [get_name $port]]
+  }
+  set names {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend names [lindex $bit 1]
+  }
+  return $names
+}
+
+# Write an abstract with every occupied layer blocked, except M6, which is blocked only over rects
+# (LEF RECT lines), at the minimum-width spacing rule, so that the reserved tracks stay open.
+proc write_banded_abstract {views name rects} {
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set bloated $views/${name}_bloated.lef
+  write_abstract_lef -bloat_occupied_layers $bloated
+  set file [open $bloated]
+  set text [read $file]
+  close $file
+  set split [string first "  OBS" $text]
+  set obstructions [string range $text $split end]
+  set m6_rule [format "    LAYER M6 DESIGNRULEWIDTH %.3f ;\n" [expr {[$m6 getWidth] / double($micron)}]]
+  if {![regsub {    LAYER M6 ;\n(     RECT[^\n]*\n)+} $obstructions "$m6_rule$rects" obstructions]} {
+    error "the abstract has no M6 obstruction to open"
+  }
+  set file [open $views/$name.lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$split - 1}]]$obstructions"
+  close $file
+  file delete $bloated
+}
+
+# Time against the built tree, repair setup and then hold, and legalize the new cells
+# The constraints are read again so that the port budgets count from the tree's mean arrival.
+proc repair_after_tree {legalizer} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  estimate_parasitics -placement
+  check_constrained
+  report_worst_slack -max
+  report_worst_slack -min
+
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  unset_dont_use $::env(HOLD_BUFFERS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+
+  $legalizer
+  check_placement
+  global_connect
+  check_supplies
+}
+
+# Read the synthesized netlist with its views and constraints
+proc open_netlist {} {
+  read_libraries
+  read_views
+  read_verilog $::env(RESULTS_DIR)/1_2_yosys.v
+  link_design $::env(DESIGN_NAME)
+  read_constraints
+}

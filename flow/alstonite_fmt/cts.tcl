@@ -3,11 +3,7 @@
 source $::env(FMT_FLOW)/common.tcl
 source $::env(FMT_FLOW)/alstonite_fmt/legalize.tcl
 
-read_libraries
-read_db $::env(RESULTS_DIR)/3_3_repair.odb
-read_constraints
-source $::env(FASTROUTE_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+open_stage 3_3_repair.odb
 
 # Give the rising clock arrival at a pin at one corner, midway between early and late, in ps
 proc clock_arrival {pin corner} {
@@ -127,26 +123,8 @@ if {$unbalanced > 0} {
   error "the spine's registers lie outside the slices' register arrivals $unbalanced times"
 }
 
-# Time against the built tree
-# The constraints are read again so that the port budgets count from the tree's mean arrival.
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-estimate_parasitics -placement
-check_constrained
-report_worst_slack -max
-report_worst_slack -min
-
-# Repair setup, then hold at every corner
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-unset_dont_use $::env(HOLD_BUFFERS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-
-# Legalize and connect the new cells' supplies
-legalize
-check_placement
-global_connect
-check_supplies
+# Repair on the built tree
+repair_after_tree legalize
 
 # Report the tree
 estimate_parasitics -placement
@@ -218,14 +196,7 @@ foreach pin [all_registers -clock_pins] {
 puts [format "worst register clock slew, TT: %.1f ps at %s" $worst $worst_pin]
 
 # Report the slack
-set report $::env(REPORTS_DIR)/4_1_cts.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_design_area
+report_stage 4_1_cts
 
 # Write the database, then stop on a tree outside its limits
 write_stage 4_1_cts

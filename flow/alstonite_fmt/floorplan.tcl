@@ -2,12 +2,7 @@
 
 source $::env(FMT_FLOW)/common.tcl
 
-# Read the netlist
-read_libraries
-read_views
-read_verilog $::env(RESULTS_DIR)/1_2_yosys.v
-link_design $::env(DESIGN_NAME)
-read_constraints
+open_netlist
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -155,20 +150,6 @@ for {set first $origin} {$first < [llength $tracks]} {incr first $step} {
   incr bands
 }
 puts "M6 bands reserved: $bands, $reserved of every $step tracks from track $origin"
-
-# List a bus's bits in order
-proc bus {name} {
-  set bits {}
-  foreach port [get_ports -quiet $name\[*\]] {
-    regexp {\[(\d+)\]$} [get_name $port] -> bit
-    lappend bits [list $bit [get_name $port]]
-  }
-  set names {}
-  foreach bit [lsort -integer -index 0 $bits] {
-    lappend names [lindex $bit 1]
-  }
-  return $names
-}
 
 # List the pin slots of an edge between two x positions
 # Each of M3, M5 and M7 offers every second track, so pins on one layer keep a free track between them.

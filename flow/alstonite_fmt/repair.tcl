@@ -2,11 +2,7 @@
 
 source $::env(FMT_FLOW)/common.tcl
 
-read_libraries
-read_db $::env(RESULTS_DIR)/3_2_scan_stitch.odb
-read_constraints
-source $::env(FASTROUTE_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+open_stage 3_2_scan_stitch.odb
 check_constrained
 
 repair_placed

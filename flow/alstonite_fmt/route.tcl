@@ -3,17 +3,12 @@
 source $::env(FMT_FLOW)/common.tcl
 source $::env(FMT_FLOW)/alstonite_fmt/legalize.tcl
 
-read_libraries
 set step $::env(ROUTE_STEP)
 if {$step eq "global"} {
-  read_db $::env(RESULTS_DIR)/4_1_cts.odb
+  open_stage 4_1_cts.odb 1
 } else {
-  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+  open_stage 5_1_grt.odb 1
 }
-set ::clock_tree_built 1
-read_constraints
-source $::env(FASTROUTE_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # Count the reserved M6 bands, which the floorplan drew as obstructions over the whole die
 set block [ord::get_db_block]
@@ -53,51 +48,11 @@ if {$step eq "global"} {
 
   # Report
   estimate_parasitics -global_routing
-  set report $::env(REPORTS_DIR)/5_1_grt.rpt
-  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
-  report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
-  report_tns
-  report_wns
-  report_worst_slack -max
-  report_worst_slack -min
-  report_design_area
+  report_stage 5_1_grt
 
   write_stage 5_1_grt
   exit
 }
 
-if {![grt::have_routes]} {
-  error "5_1_grt.odb holds no global routes"
-}
-
-# Route within the layers set above
-set drc_report $::env(REPORTS_DIR)/5_2_route_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas and route again, up to three rounds
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  incr round
-  puts "antenna repair, round $round"
-  repair_antennas
-  detailed_route {*}$route_args
-}
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt]
-
-# Count what is left
-set file [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts "router markers: $markers"
-puts "antenna violations: $antennas"
-report_design_area
-
-# Write the database even when routing failed, so that it can be inspected, but leave no stamp
-write_stage 5_2_route
-if {![design_is_routed]} {
-  error "the top has unrouted nets"
-}
-if {$markers > 0 || $antennas > 0} {
-  error "routing left $markers markers and $antennas antenna violations"
-}
+# Route in detail
+route_detailed

@@ -53,21 +53,7 @@ if {$::env(VIEW_CORNER) eq "lef"} {
     }
   }
 
-  set bloated $views/alstonite_fmt_bloated.lef
-  write_abstract_lef -bloat_occupied_layers $bloated
-  set file [open $bloated]
-  set text [read $file]
-  close $file
-  set split [string first "  OBS" $text]
-  set obstructions [string range $text $split end]
-  set m6_rule [format "    LAYER M6 DESIGNRULEWIDTH %.3f ;\n" [expr {[$m6 getWidth] / double($micron)}]]
-  if {![regsub {    LAYER M6 ;\n(     RECT[^\n]*\n)+} $obstructions "$m6_rule$rects" obstructions]} {
-    error "the abstract has no M6 obstruction to open"
-  }
-  set file [open $views/alstonite_fmt.lef w]
-  puts -nonewline $file "[string range $text 0 [expr {$split - 1}]]$obstructions"
-  close $file
-  file delete $bloated
+  write_banded_abstract $views alstonite_fmt $rects
   puts "wrote $views/alstonite_fmt.lef with [llength $bands] open M6 bands"
   exit
 }

@@ -2,11 +2,7 @@
 
 source $::env(FMT_FLOW)/common.tcl
 
-read_libraries
-read_db $::env(RESULTS_DIR)/3_3_repair.odb
-read_constraints
-source $::env(FASTROUTE_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+open_stage 3_3_repair.odb
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set block [ord::get_db_block]
@@ -167,26 +163,8 @@ foreach pair {{0 1} {2 3}} {
 # Legalize the bank clock buffers
 detailed_placement
 
-# Time against the built tree
-# The constraints are read again so that the port budgets count from the tree's mean arrival.
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-estimate_parasitics -placement
-check_constrained
-report_worst_slack -max
-report_worst_slack -min
-
-# Repair setup, then hold at both corners
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-unset_dont_use $::env(HOLD_BUFFERS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-
-# Legalize and connect the new cells' supplies
-detailed_placement
-check_placement
-global_connect
-check_supplies
+# Repair on the built tree
+repair_after_tree detailed_placement
 
 # Report the tree and the slack
 estimate_parasitics -placement
@@ -201,13 +179,6 @@ foreach pin [all_registers -clock_pins] {
   set slew [expr {max($slew, [get_property $pin slew_max])}]
 }
 puts [format "worst clock pin slew, SS: %.1f ps" $slew]
-set report $::env(REPORTS_DIR)/4_1_cts.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_design_area
+report_stage 4_1_cts
 
 write_stage 4_1_cts

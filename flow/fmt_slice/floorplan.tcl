@@ -2,12 +2,7 @@
 
 source $::env(FMT_FLOW)/common.tcl
 
-# Read the netlist
-read_libraries
-read_views
-read_verilog $::env(RESULTS_DIR)/1_2_yosys.v
-link_design $::env(DESIGN_NAME)
-read_constraints
+open_netlist
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -169,18 +164,6 @@ puts "M6 bands reserved: $bands, $reserved of every $step tracks"
 # Place the pins on the spine-facing edge
 # The master is drawn as the west slice, so the spine is to the east. Pins run south to north:
 # beats in, then clock, reset, configuration and scan, then the event port just below the macro row.
-proc bus {name} {
-  set bits {}
-  foreach port [get_ports -quiet $name\[*\]] {
-    regexp {\[(\d+)\]$} [get_name $port] -> bit
-    lappend bits [list $bit [get_name $port]]
-  }
-  set names {}
-  foreach bit [lsort -integer -index 0 $bits] {
-    lappend names [lindex $bit 1]
-  }
-  return $names
-}
 set south [list in_valid in_first {*}[bus in_data]]
 set middle [list clk rst_n cfg_valid {*}[bus cfg_addr] {*}[bus cfg_data] scan_en {*}[bus scan_in] {*}[bus scan_out]]
 set north [list ev_ready ev_valid ev_last {*}[bus ev_data]]

@@ -2,12 +2,7 @@
 
 source $::env(FMT_FLOW)/common.tcl
 
-read_libraries
-read_db $::env(RESULTS_DIR)/4_1_cts.odb
-set ::clock_tree_built 1
-read_constraints
-source $::env(FASTROUTE_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+open_stage 4_1_cts.odb 1
 
 # Route
 # Global routing stops on overflow, so a congested slice never reaches detailed routing.
@@ -32,13 +27,6 @@ check_supplies
 
 # Report
 estimate_parasitics -global_routing
-set report $::env(REPORTS_DIR)/5_1_grt.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_design_area
+report_stage 5_1_grt
 
 write_stage 5_1_grt

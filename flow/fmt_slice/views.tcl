@@ -12,9 +12,6 @@ set stage $::env(SLICE_VIEW_STAGE)
 # every reserved track can be used right up to the slice's own wires.
 if {$::env(VIEW_CORNER) eq "lef"} {
   read_db $::env(RESULTS_DIR)/$stage.odb
-  set bloated $views/fmt_slice_bloated.lef
-  write_abstract_lef -bloat_occupied_layers $bloated
-
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set m6 [[[ord::get_db] getTech] findLayer M6]
@@ -32,19 +29,7 @@ if {$::env(VIEW_CORNER) eq "lef"} {
     append rects [format "     RECT 0 %.3f %.3f %.3f ;\n" $low $width $high]
   }
 
-  set file [open $bloated]
-  set text [read $file]
-  close $file
-  set split [string first "  OBS" $text]
-  set obstructions [string range $text $split end]
-  set m6_rule [format "    LAYER M6 DESIGNRULEWIDTH %.3f ;\n" [expr {[$m6 getWidth] / double($micron)}]]
-  if {![regsub {    LAYER M6 ;\n(     RECT[^\n]*\n)+} $obstructions "$m6_rule$rects" obstructions]} {
-    error "the abstract has no M6 obstruction to open"
-  }
-  set file [open $views/fmt_slice.lef w]
-  puts -nonewline $file "[string range $text 0 [expr {$split - 1}]]$obstructions"
-  close $file
-  file delete $bloated
+  write_banded_abstract $views fmt_slice $rects
   puts "wrote $views/fmt_slice.lef from $stage"
   exit
 }
