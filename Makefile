@@ -9,9 +9,9 @@ include flow/top_backend.mk
 include flow/signoff.mk
 include flow/handoff.mk
 
-.PHONY: all test model check-cases check-latency check-xcheck check-scan check-top-floorplan slice-gpl check-floorplan early-slice early-top
+.PHONY: all test model check-cases check-bumps check-latency check-xcheck check-scan check-top-floorplan slice-gpl check-floorplan early-slice early-top
 
-all: slice-place top-place
+all: handoff
 
 # Landing tests, as CI runs them
 test:
@@ -25,6 +25,11 @@ model:
 check-cases:
 	python3 tests/cases/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
+
+# Regenerate the top's supply bumps and require them unchanged
+check-bumps:
+	python3 flow/alstonite_fmt/bumps.py
+	git diff --exit-code --stat -- signoff/alstonite_fmt.toml
 
 # Region and input latency
 check-latency:

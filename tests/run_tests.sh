@@ -29,6 +29,7 @@ step() {
 # Model and generated vectors
 step model python3 -m pytest -q model
 step cases make --no-print-directory check-cases
+step bumps make --no-print-directory check-bumps
 
 # Function on both levels
 step slice-function signoff run signoff/fmt_slice.toml --only lock,design,bench,coverage,mutants --out build/tests/signoff-fmt_slice
