@@ -65,6 +65,9 @@ export TT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/fmt_slice_TT.lib
 # Clock wires are estimated on M5, which is what the tree is routed on, instead of the platform's 51 ohm/um.
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Leaves of about ten registers, the tree builder's own choice, routed at up to 61 ps at TT in the
+# dense south input registers, over the 60 ps limit. Leaves of at most 8 read 31 ps before routing.
+export CTS_CLUSTER_SIZE = 8
 export CTS_WIRE_LAYER = M5
 
 # Port registers must lie within 5% of the period of the mean register clock arrival (ps, every corner)

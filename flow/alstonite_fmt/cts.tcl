@@ -93,7 +93,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # Every sink is inside the spine, so the tree grows from the south clock pin up the spine. The slices'
 # clock pins go on their own branch, and the register branch is delayed to match their insertion delay.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Legalize the clock buffers

@@ -30,10 +30,16 @@ if {$step eq "global"} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
 
   # Repair on global-route parasitics
+  # The scan enable is held by case analysis in both modes, so its nets get no slew unless the case
+  # is lifted. Repaired on placement parasitics alone, its routed slew reached 0.36 ns at the
+  # south input registers, over the 0.32 ns limit.
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  read_constraints
+  estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   unset_dont_use $::env(HOLD_BUFFERS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
