@@ -18,9 +18,11 @@ slice_stage = $(STAGE) $(SLICE_RESULTS)/$(1).stamp \
 
 .PHONY: slice-synth slice-floorplan slice-place slice-check
 
+# Synthesis is cleaned in a make of its own, because one make that cleans and builds decides what
+# to build before the clean, and then finds the old netlist up to date.
 slice-synth:
 	@$(STAGE) $(SLICE_RESULTS)/1_synth.stamp $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_RTL) $(FLOW_DIR)/synth_keep.tcl -- \
-	  $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) clean_synth synth
+	  sh -c '$(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) clean_synth && $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) synth'
 	@mkdir -p $(FMT_ROOT)/build/fmt_slice/synth
 	@cp -p $(SLICE_RESULTS)/1_2_yosys.v $(FMT_ROOT)/build/fmt_slice/synth/1_synth.v
 
@@ -66,7 +68,7 @@ top_stage = $(STAGE) $(TOP_RESULTS)/$(1).stamp \
 
 top-synth: slice-views
 	@$(STAGE) $(TOP_RESULTS)/1_synth.stamp $(TOP_CONFIG) $(TOP_SDC) $(TOP_PLACED_VIEWS) $(SLICE_RTL) $(FLOW_DIR)/synth_keep.tcl $(FLOW_DIR)/alstonite_fmt/synth_canonicalize.tcl -- \
-	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) clean_synth synth SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
+	  sh -c '$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) clean_synth && $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) synth SLICE_VIEWS=$(SLICE_PLACED_VIEWS)'
 	@mkdir -p $(FMT_ROOT)/build/alstonite_fmt/synth
 	@cp -p $(TOP_RESULTS)/1_2_yosys.v $(FMT_ROOT)/build/alstonite_fmt/synth/1_synth.v
 
