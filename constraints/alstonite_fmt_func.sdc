@@ -42,3 +42,10 @@ set_input_delay {*}$outside -max 450 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan inputs
+# With scan_en held low every scan flop takes its functional input, so a scan input reaches no
+# register in this mode. Sign-off's equivalence check proves the netlist with scan_en low equal to
+# the RTL, whose scan inputs are unread. The kit's scan flops give their scan-input setup check no
+# condition on the enable, so the check is cut here. Hold stays checked, and the shift mode times the chains.
+set_false_path -setup -from [get_ports scan_in*]
