@@ -118,3 +118,43 @@ abstract SRAM model and are estimates.
      - 0
      - 72,772 die
      - alstonite_fmt_routing.rst
+   * - top, preview on the new grid
+     - alstonite_fmt
+     - routed, GDS, full sign-off (scratch)
+     - +26.7
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 72,772 die
+     - make_signoff.rst
+   * - slice, make signoff (clean clones)
+     - fmt_slice
+     - routed, GDS, full sign-off
+     - +17.1
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 12,989 die
+     - make_signoff.rst
+   * - top, first clean run
+     - alstonite_fmt
+     - routed, GDS, full sign-off
+     - +7.3
+     - 0
+     - +0.4 (FF)
+     - 0
+     - 0
+     - 72,772 die
+     - make_signoff.rst
+   * - top, second clean run
+     - alstonite_fmt
+     - routed, GDS, full sign-off
+     - +72.5
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 72,772 die
+     - make_signoff.rst

@@ -1,4 +1,18 @@
 name,figure,value
+alstonite_fmt,bench_crossing_cycles,25
+alstonite_fmt,bench_overflow_regions,0
+alstonite_fmt,cell_area_um2,3461.29
+alstonite_fmt,core_area_um2,71539
+alstonite_fmt,die_area_um2,72771.9
+alstonite_fmt,excepted_endpoints,46
+alstonite_fmt,exceptions,3
+alstonite_fmt,hold_slack_ns,0.00131
+alstonite_fmt,period_ns,0.998
+alstonite_fmt,power_mw,131.554
+alstonite_fmt,setup_slack_ns,0.072476
+alstonite_fmt,synth_cells,20097
+alstonite_fmt,timed_endpoints,21698
+alstonite_fmt,wire_length_um,289015
 fmt_slice,bench_crossing_cycles,25
 fmt_slice,bench_overflow_regions,0
 fmt_slice,cell_area_um2,4512.98
