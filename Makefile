@@ -63,5 +63,5 @@ early-slice: slice-gpl
 # The routed slice's views do not exist yet here, so the top is judged against the placed ones.
 early-top: top-synth
 	@mkdir -p build/tests
-	sed 's|build/fmt_slice/views/|build/fmt_slice/views_placed/|' signoff/alstonite_fmt.toml > build/tests/alstonite_fmt_early.toml
+	sed 's|build/fmt_slice/views/|build/fmt_slice/views_placed/|g' signoff/alstonite_fmt.toml > build/tests/alstonite_fmt_early.toml
 	signoff run build/tests/alstonite_fmt_early.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/tests/early-alstonite_fmt

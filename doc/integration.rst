@@ -67,6 +67,8 @@ uncertainty, and 5% on-chip variation. Every port is registered inside the
 block. The port registers sit within 5% of the period of the mean register
 clock arrival, so the chip can treat the budgets as measured from that mean.
 In the ``shift`` mode every port has 4 ns of the 10 ns period outside the block.
+In the functional mode the scan inputs' setup check is cut, because no flop
+samples a scan input while ``scan_en`` is low. Their hold is checked.
 
 Supply
 ------

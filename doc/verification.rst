@@ -72,6 +72,8 @@ Test                              What it does
                                   routing layers
 ``tests/run_scan.sh`` at the top  follows the 46 chains of the top through the slices'
                                   netlists and shifts a pattern through all of them
+``make check-bumps``              derives the top's supply bumps from the power grid again
+                                  and fails when the sign-off configuration differs
 ================================  ==========================================================
 
 Known gaps
