@@ -122,7 +122,22 @@ pending row for the record was still listed when it started::
     note: 14 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL alstonite_fmt (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
-@CONFIRM@
+With the row committed and the pending list empty, ``make signoff-top`` judged
+the same layout again in the same clone, and the summary was judged again
+(``flow/signoff_step.sh --verdict``)::
+
+    top          PASS  SIGNOFF PASS alstonite_fmt: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    overall PASS
+
+So every level of the frozen design ends in SIGNOFF PASS, and every own check
+passes, on the layouts of this clean run.
+
+``make handoff`` in the same clone then wrote the top's abstract (31 open M6
+bands) and its Liberty at SS, TT and FF, each in a session of its own, and
+collected 17 files of both levels (259 MB) in ``build/handoff`` with their
+checksums. The top's out_valid clock-to-output reads 490 ps at SS and 293 ps at
+FF in those views, so each view carries its own corner.
 
 Figures
 ~~~~~~~
