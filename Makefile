@@ -9,6 +9,7 @@ include flow/top_backend.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_top.mk
 
 .PHONY: all test model check-cases check-bumps check-latency check-xcheck check-scan check-top-floorplan slice-gpl check-floorplan early-slice early-top
 
@@ -27,10 +28,10 @@ check-cases:
 	python3 tests/cases/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# Regenerate the top's supply bumps and require them unchanged
+# Regenerate the top's supply bumps, frozen and with the ECO slice, and require them unchanged
 check-bumps:
 	python3 flow/alstonite_fmt/bumps.py
-	git diff --exit-code --stat -- signoff/alstonite_fmt.toml
+	git diff --exit-code --stat -- signoff/alstonite_fmt.toml signoff/alstonite_fmt_eco.toml
 
 # Region and input latency
 check-latency:

@@ -260,6 +260,20 @@ covers are checked once the ECO is built.
      - The threshold write delay of four cycles (SR-3) holds only at N = 8.
        At N = 16 the sorter has five stages.
      - low
-     - The delay is derived from the sorter's stage count, S + 2 edges for
-       the new stage (5 at N = 8, 7 at N = 16).
+     - The delay is derived from the sorter's stage count, S + 1 edges to
+       the minimum's lookup at select's edge (4 at N = 8, 6 at N = 16).
      - ``config`` run at N = 8. N = 16 is not built and has no run.
+   * - ER-6
+     - Found in the ECO's layout trial, on placement parasitics at SS. With
+       the lookup of ``MIN_PT`` in the threshold stage, the path from a
+       type bit of ``sel_cand`` through six buffers (145 ps), the lookup, the
+       compare and the count into ``threshold_count`` missed setup by
+       188 ps, and repair left 136 ps.
+     - high
+     - Each rank's minimum is looked up from the sorter's output on the edge
+       at which select registers the rank, into a register of its own
+       (120 flops and a clock gate at N = 8), and the compare reads that
+       register. The write delay becomes S + 1 edges (4 at N = 8), and the
+       region latency stays 11.
+     - ``config`` and ``thresholds`` runs, coverage and mutants on the ECO
+       sources, the latency test there, and the ECO's sign-off.

@@ -10,8 +10,10 @@ specification.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS and collects their views in
-``build/handoff``, with a SHA-256 manifest.
+``make handoff`` builds release 1.0, the design with the minimum-pT change in
+every slice, and collects its views in ``build/handoff`` with a release label
+and a SHA-256 manifest (Release notes). ``make handoff-frozen`` collects the
+frozen design's views in the same way, labelled as not a release.
 
 =====================================  ==========================================================
 File                                   Contents
@@ -23,7 +25,8 @@ File                                   Contents
 ``alstonite_fmt.spef``                 extracted parasitics of the top's own nets
 ``alstonite_fmt_func_SS.sdc``          the block's constraints for each mode (``func``, ``shift``)
                                        and corner (SS, TT, FF), with the port budgets resolved
-``fmt_slice.*``                        the same set for the slice, for flat timing of the chip
+``fmt_slice.*``                        the same set for the slice, for flat timing of the chip,
+                                       with its pin order and its Liberty in ``shift``
 =====================================  ==========================================================
 
 Each timing view was written in an OpenROAD session that had only its own

@@ -17,8 +17,9 @@ Running it
 (``slice-final-views``), then runs the slice's sign-off beside the top's back
 end (``top-final``), then the top's sign-off and the own checks. The slice must
 come before the top's sign-off, because the top's ``levels`` check reads the
-slice's run. Every item runs even when an earlier one fails, so that one run
-shows all the work that is left.
+slice's run. It then does the same for the ECO levels (see ECO levels below).
+Every item runs even when an earlier one fails, so that one run shows all the
+work that is left.
 
 You can run one part alone:
 
@@ -29,11 +30,15 @@ Target                          What it runs
 ``make signoff-top``            ``signoff run signoff/alstonite_fmt.toml -j 8``
 ``make signoff-own``            every own check below, on the existing sign-off runs
 ``make signoff-own-ITEM``       one own check, for example ``make signoff-own-vt``
+``make signoff-slice-eco``      ``signoff run signoff/fmt_slice_eco.toml -j 8``
+``make signoff-top-eco``        ``signoff run signoff/alstonite_fmt_eco.toml -j 8``
+``make signoff-own-eco``        every own check of the ECO levels
 ==============================  =============================================================
 
 Each item's log is kept in ``build/signoff/logs/ITEM.log``. The sign-off runs
 write their reports in ``build/signoff/fmt_slice/`` and
-``build/signoff/alstonite_fmt/``.
+``build/signoff/alstonite_fmt/``, and those of the ECO levels in
+``build/signoff/fmt_slice_eco/`` and ``build/signoff/alstonite_fmt_eco/``.
 
 Own checks
 ----------
@@ -132,6 +137,49 @@ slice and 1.5% for the top, and each level's run holds its own share.
 ``tests/check_ir_sum.py`` reads ``ir_drop_pct`` and the drop of each supply
 net from both runs' ``report.json`` and sums them rail by rail. Where one
 level gives no figure for each net, it sums the two levels' worst drops.
+
+ECO levels
+----------
+
+The minimum-pT change is signed off as two more levels. The ECO slice
+(``make eco-views``) is judged by ``signoff/fmt_slice_eco.toml``. The top with
+the ECO slice (``make eco-top-final``) keeps the frozen top's layout, so its
+final database, DEF, netlist, SPEF and synthesis netlist in
+``build/alstonite_fmt_eco`` are copies of the frozen top's. Only its GDS is
+streamed again, with the ECO slice's GDS merged in and the ECO slice's
+abstract in the layer tech file. ``signoff/alstonite_fmt_eco.toml`` judges it
+with the same limits and supply bumps as the frozen top, and its ``[frozen]``
+table holds the top's ports, pins, pin order, outline, placement, netlist,
+clock tree, base layers and every routing layer to the frozen top's final
+DEF. The check refuses a start that is byte for byte the judged database,
+which the copied database is, so the DEF stands in for the frozen database.
+
+Each own check runs again on the ECO levels, with its item name ending in
+``_eco``:
+
+=================  ==============================================================
+Item               What differs from the frozen check
+=================  ==============================================================
+flat_timing_eco    ``SLICE_OUT``, ``TOP_OUT`` and ``SLICE_VIEWS`` name the ECO runs
+                   and views
+vt_eco             ``VT_SLICE_DB`` and ``VT_TOP_DB`` name the ECO databases
+ir_sum_eco         ``--slice`` and ``--top`` name the ECO runs' reports
+latency_eco        the patched test in ``build/eco/src``, which also requires the
+                   region latency of 11 cycles that the change states
+xcheck_eco         the patched RTL in ``build/eco/src/rtl``
+scan_eco           the final ECO slice
+top_scan_eco       the ECO top's final database, through the final ECO slice
+floorplan_eco      the final ECO slice, judged against the frozen final slice
+top_floorplan_eco  the ECO top's final database
+=================  ==============================================================
+
+``floorplan_eco`` reads the frozen slice's final database as well
+(``CHECK_FROZEN_DB``). The floorplan sized the slice for its utilization
+target with an allowance of cells for the change (``ECO_CELLS``), so in place
+of the utilization rule the check requires that the change adds no more
+utilization than that allowance, at the frozen mean cell size, plus the
+target's tolerance. Fill is left out of both databases. It also fails when no cell is new, and prints how many new cells
+lie in the ECO area, how far the others lie from it, and the area's density.
 
 Summary and open items
 ----------------------

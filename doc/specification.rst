@@ -486,8 +486,8 @@ The package's bumps are 16 um pads, one for each rail every 51.84 um in x and
 50 um in y, each centred on an M9 strap of its net. Sign-off feeds every rail at
 the points where the M9 straps of its net run under a pad.
 ``flow/alstonite_fmt/bumps.py`` derives these points from the grid and writes
-them into the top's sign-off configuration, so it must be run again whenever
-the grid's pitch or offset changes.
+them into both of the top's sign-off configurations, frozen and with the ECO
+slice, so it must be run again whenever the grid's pitch or offset changes.
 
 RTL freeze
 ----------
@@ -585,41 +585,49 @@ one, so that number cuts the passing candidates exactly as the limit does. The
 threshold stage reads select's mask as the limit in thermometer code and
 select's count as the limit in binary, so the limit needs no new register.
 
-A write to ``MIN_PT`` reaches the registers that the compare reads S + 2
-edges later than a write to ``REGION_LIMIT`` reaches its register, which is the
-distance from the compress register to the threshold stage's register. A
-region whose last beat is compressed at edge c is compared at edge c + S + 2,
-so it sees exactly the writes that its limit saw. At N = 8 the delay is 5
-cycles and at N = 16 it is 7. On one input a configuration beat and a
-candidate beat never reach the slice in the same cycle, so through the spine a
-delay of S + 1 gives the same output. Only S + 2 also matches the limit when a
-write and a region's last beat arrive at the slice pins together.
+Each rank's minimum is looked up from ``MIN_PT`` by the rank's type field on
+the edge at which select registers the rank, into a register of its own, and
+the compare reads that register. The lookup and its fan-out on the type bits
+then leave the threshold stage's cycle, which holds the compare and the counts.
+
+A write to ``MIN_PT`` reaches its register S + 1 edges later than a write to
+``REGION_LIMIT`` reaches its register, which is the distance from the compress
+register to select's register. A region whose last beat is compressed at edge
+c has its minima looked up at edge c + S + 1, so it sees exactly the writes
+that its limit saw. At N = 8 the delay is 4 cycles and at N = 16 it is 6. On
+one input a configuration beat and a candidate beat never reach the slice in
+the same cycle, so through the spine a delay of S gives the same output. Only
+S + 1 also matches the limit when a write and a region's last beat arrive at
+the slice pins together.
 
 ECO area and clock
 ~~~~~~~~~~~~~~~~~~
 
 The ECO area is drawn 33.57 by 10.8 um (362.5 um2) beside the packer, and
 about 319 um2 of it is left free after the placer's prefill. At N = 8 the
-change adds 243 flops (239 in ``fmt_threshold`` and four header bits of the
-packer that were constant before) and 14 clock gates, and renames or removes no
-register of the frozen design. A trial synthesis of the patched slice with the
-slice's synthesis settings grows it from 24,385 to 27,253 cells and by 330 um2
-(``fmt_threshold`` alone is 2,808 cells and 319 um2), and the scan swap adds
-about 18 um2 to that. Most of it is the eight 15-bit lookups of ``MIN_PT`` by
-type. The change therefore does not fit the free part of the ECO area at that
-mapping, and the ECO run reports where its cells are placed and the density
-that it reaches. In the same synthesis the stage's worst path runs from a
-type bit of select's register through the lookup, the compare and the count of
-passing candidates ahead to the keep mask, about 20 cells, and has 228 ps of
-slack at SS with OCV and the 30 ps uncertainty, before wires and the clock
-tree.
+change adds 344 flops (340 in ``fmt_threshold``, 120 of them for the looked-up
+minima, and four header bits of the packer that were constant before) and 14
+clock gates, and renames or removes no register of the frozen design.
+Synthesis of the patched slice with the slice's settings grows it from 24,385
+to 27,813 cells, and the netlist transplant onto the routed slice adds 3,169
+cells (400 um2) and removes 359.
+
+The change therefore has more cell area than the whole ECO area, and most of
+its logic reads select and the sorter. Its cells are placed by global
+placement at a density of 0.8, with every frozen cell fixed, beside the logic
+that they connect. The ECO area stays as drawn but holds only a few of them.
+Held in and around the ECO area instead, the new cells' nets were four times
+as long and global routing overflowed (see the layout record of the change).
 
 The new registers hang on the slice's routed clock tree, which is not built
-again. Each new clock gate and register group is clocked from the nearest
-existing leaf of the packer's branch, or from a new leaf buffer on the level
-above where a leaf would exceed its load. Hold is repaired again, with the
-same margin, on every net that the change touches, and flat hold at FF is
-checked after the change in all four placements.
+again. Each new register and clock gate is hung on an existing leaf within
+25 um whose clock arrival is nearest the mean arrival of the packer's
+registers, a clock gate counting its own delay and that of its buffer. Each new
+clock gate drives its registers through a buffer of its own. Hold is repaired
+again, with the same margin, on every net that the change touches, and flat
+hold at FF is checked after the change in all four placements. The slice's
+signal and clock wires are routed again from the kept placement, with the M6
+bands still reserved.
 
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -73,7 +73,8 @@ Test                              What it does
 ``tests/run_scan.sh`` at the top  follows the 46 chains of the top through the slices'
                                   netlists and shifts a pattern through all of them
 ``make check-bumps``              derives the top's supply bumps from the power grid again
-                                  and fails when the sign-off configuration differs
+                                  and fails when either top sign-off configuration (frozen
+                                  or with the ECO slice) differs
 ================================  ==========================================================
 
 Minimum-pT change
@@ -195,8 +196,8 @@ On the ECO RTL it fails the ``config``, ``first``, ``stall``, ``overflow`` and
 
 A minimum that lands one cycle early is not visible at the ports, because a
 configuration beat and a candidate beat never share a cycle on one input. The
-testbench therefore tells a delay of S + 2 from S + 3 and from S, but not from
-S + 1.
+testbench therefore tells a delay of S + 1 from S + 2 and from S - 1, but not
+from S.
 
 The testbench checks overflow and withheld events for consistency only, since
 the model does not predict them.

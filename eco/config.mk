@@ -6,14 +6,18 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../flow/fmt_slice/config.mk
 
 export VERILOG_FILES = $(sort $(wildcard $(FMT_ROOT)/build/eco/src/rtl/*.sv))
 export WORK_HOME = $(FMT_ROOT)/build/fmt_slice_eco
+export ECO_SCRIPTS = $(FMT_ROOT)/eco
 
 # Placement
-# New cells are padded by this many sites on either side when they are legalized. Global routing of
-# the change left a total overflow of 15,990 with 2 sites and of 8,359 with 4.
-export ECO_PAD_SITES = 4
+# The new cells are placed globally to this density and padded by this many sites on either side,
+# as the slice's cells were.
+export ECO_PLACE_DENSITY = 0.80
+export ECO_PAD_SITES = 1
 
-# Routing
-# Antenna repair rounds after detailed routing, each a full pass of the router. The router's
-# iterations are left at its default unless a number is given.
-export ECO_ANTENNA_ROUNDS = 2
-export ECO_ROUTE_ITERATIONS =
+# Clock
+# A new register or clock gate hangs on a frozen leaf whose buffer lies within this many microns.
+export ECO_CLOCK_REACH = 25
+
+# Repair
+# Slew margin in percent for the change's nets
+export ECO_SLEW_MARGIN = 10

@@ -1,6 +1,7 @@
 # ECO placement, clock and scan
 
 source $::env(FMT_FLOW)/common.tcl
+source $::env(ECO_SCRIPTS)/eco_common.tcl
 
 read_libraries
 read_db $::env(RESULTS_DIR)/eco_netlist.odb
@@ -84,56 +85,28 @@ foreach inst $new_cells {
 }
 step "[llength $new_cells] new cells, [llength $locked] frozen cells locked"
 
-# Start each new cell at the centre of its placed neighbours
-# Three rounds, so that chains of new cells follow their ends. Clock, scan enable and other wide
-# nets are left out, since they pull every cell to the middle of the slice.
-proc neighbour_centre {inst} {
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
-      lassign [$neighbour getLocation] neighbour_x neighbour_y
-      set x [expr {$x + $neighbour_x}]
-      set y [expr {$y + $neighbour_y}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    return ""
-  }
-  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
-}
+# Place the new cells by global placement, every frozen cell fixed
+# The change has about as much cell area as the whole ECO area, and its logic reads select and
+# the sorter far from the area. Held in and around the area, bin by bin, the new cells' nets came
+# to 105 mm and global routing overflowed by 1,464 even with the upper layers less derated. The
+# placer puts them beside the logic they connect, at 25 mm. The ECO area's soft blockage is taken
+# off while it runs, since the placer counts it as full, and drawn again after.
 foreach inst $new_cells {
   $inst setLocation [expr {($area_left + $area_right) / 2}] [expr {($area_bottom + $area_top) / 2}]
   $inst setPlacementStatus PLACED
 }
-for {set round 0} {$round < 3} {incr round} {
-  foreach inst $new_cells {
-    set centre [neighbour_centre $inst]
-    if {$centre ne ""} {
-      $inst setLocation {*}$centre
-    }
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] && [$blockage getMaxDensity] == 30} {
+    odb::dbBlockage_destroy $blockage
   }
 }
+global_placement -routability_driven -density $::env(ECO_PLACE_DENSITY) \
+  -pad_left $::env(ECO_PAD_SITES) -pad_right $::env(ECO_PAD_SITES)
+set eco_blockage [odb::dbBlockage_create $block $area_left $area_bottom $area_right $area_top]
+$eco_blockage setSoft
+$eco_blockage setMaxDensity 30
 
-# Pull every new cell into the ECO area, at the point nearest its neighbours
-foreach inst $new_cells {
-  lassign [$inst getLocation] x y
-  set master [$inst getMaster]
-  set x [expr {min(max($x, $area_left), $area_right - [$master getWidth])}]
-  set y [expr {min(max($y, $area_bottom), $area_top - [$master getHeight])}]
-  $inst setLocation $x $y
-}
-
-# Legalize into the ECO area and the free sites nearby
-# Each new cell is padded on either side, which spreads the change over a larger area. Packed at
-# the legalizer's own density, the area and the packer below it overflowed global routing on 4,700
-# gcells.
+# Legalize the new cells
 set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
 detailed_placement
 check_placement
@@ -262,7 +235,49 @@ proc add_new {inst} {
 # buffers fed from the net above the nearest leaf
 set clock_buffers {}
 set clock_nets {}
-proc hang_sinks {sinks leaves tag} {
+# The late clock arrival at SS of a clock pin, and of a leaf as the mean over its frozen sinks
+proc clock_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return ""
+  }
+  return [get_property $pin arrival_max_rise]
+}
+proc leaf_arrival {net} {
+  if {![dict exists $::leaf_arrivals [$net getId]]} {
+    set values {}
+    foreach sink [sinks_of $net] {
+      if {[is_new [$sink getInst]]} continue
+      set value [clock_arrival $sink]
+      if {$value ne ""} {
+        lappend values $value
+      }
+    }
+    dict set ::leaf_arrivals [$net getId] [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : ""}]
+  }
+  return [dict get $::leaf_arrivals [$net getId]]
+}
+set leaf_arrivals {}
+
+# Choose for a sink the leaf within reach whose arrival is nearest the sink's target, a micron of
+# distance counting as much as half a picosecond of arrival
+proc best_leaf {inst leaves load limit target reach} {
+  set best ""
+  foreach net $leaves {
+    if {[dict get $load [$net getId]] >= $limit} continue
+    set span [distance $inst [[$net getFirstOutput] getInst]]
+    if {$span > $reach} continue
+    set arrival [leaf_arrival $net]
+    if {$arrival eq ""} continue
+    set cost [expr {abs($arrival - $target) + 0.5 * $span}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $span $arrival]
+    }
+  }
+  return $best
+}
+
+proc hang_sinks {sinks leaves tag target} {
   set limit 0
   set load {}
   foreach net $leaves {
@@ -273,25 +288,18 @@ proc hang_sinks {sinks leaves tag} {
   set left {}
   foreach sink $sinks {
     set inst [$sink getInst]
-    set best ""
-    foreach net $leaves {
-      if {[dict get $load [$net getId]] >= $limit} continue
-      set span [distance $inst [[$net getFirstOutput] getInst]]
-      if {$span <= 20.0 && ($best eq "" || $span < [lindex $best 0])} {
-        set best [list $span $net]
-      }
-    }
+    set best [best_leaf $inst $leaves $load $limit $target $::env(ECO_CLOCK_REACH)]
     if {$best eq ""} {
       lappend left $sink
       continue
     }
-    set net [lindex $best 1]
+    lassign $best cost net span arrival
     set old [$sink getNet]
     $sink disconnect
     $sink connect $net
     dict incr load [$net getId]
     lappend ::clock_nets $old $net
-    puts [format "  %-50s on %s, %.1f um from its buffer" [[$sink getInst] getName] [$net getName] [lindex $best 0]]
+    puts [format "  %-50s on %s, %.1f um from its buffer, leaf at %.1f ps" [[$sink getInst] getName] [$net getName] $span $arrival]
   }
 
   # Hang the rest on new leaf buffers, in groups along x
@@ -350,28 +358,72 @@ foreach net $ungated {
     }
   }
 }
-step "clock: [llength $ungated_sinks] new sinks on the ungated tree"
-hang_sinks $ungated_sinks [leaves_of $ungated] ungated
-
+set gated_sinks {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [is_new $inst]} continue
-  set gated [tree_below [[$inst findITerm GCLK] getNet]]
-  set sinks {}
-  foreach net $gated {
+  foreach net [tree_below [[$inst findITerm GCLK] getNet]] {
     foreach sink [sinks_of $net] {
       if {[is_new [$sink getInst]]} {
-        lappend sinks $sink
+        dict lappend gated_sinks [$inst getName] $sink
       }
     }
   }
-  if {[llength $sinks]} {
-    step "clock: [llength $sinks] new sinks behind [$inst getName]"
-    hang_sinks $sinks [leaves_of $gated] [regsub -all {\W+} [$inst getName] _]
-  }
 }
 
-# Give each new clock gate its own buffer, as the tree gives every frozen gate
-# A gate that drives more registers than any frozen leaf gets the larger buffer.
+# Take the new sinks off the tree while its arrivals are measured
+# Synthesis left them on the nets where it found their clock, so they load the tree's upper nets
+# and make every arrival about 125 ps late.
+foreach sink [concat $ungated_sinks {*}[dict values $gated_sinks]] {
+  lappend clock_nets [$sink getNet]
+  $sink disconnect
+}
+
+# Aim every new register's clock at the mean arrival of the packer's frozen registers
+# The packer reads the new stage, so the stage then neither takes time from the packer nor gives
+# select's launch an early capture. In the first trial, hung on the nearest leaf, the new
+# registers' clocks spread from 218 to 378 ps against the packer's 281 to 322 ps.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set packer_arrivals {}
+foreach inst [$block getInsts] {
+  if {![string match u_packer.* [$inst getName]] || [is_new $inst] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set value [clock_arrival [$inst findITerm CLK]]
+  if {$value ne ""} {
+    lappend packer_arrivals $value
+  }
+}
+set clock_target [expr {[tcl::mathop::+ {*}$packer_arrivals] / [llength $packer_arrivals]}]
+step [format "clock: target arrival %.1f ps, the mean of %d packer registers" $clock_target [llength $packer_arrivals]]
+
+# Hang the new sinks on the leaves
+step "clock: [llength $ungated_sinks] new sinks on the ungated tree"
+hang_sinks $ungated_sinks [leaves_of $ungated] ungated $clock_target
+dict for {name sinks} $gated_sinks {
+  step "clock: [llength $sinks] new sinks behind $name"
+  set gate [$block findInst $name]
+  hang_sinks $sinks [leaves_of [tree_below [[$gate findITerm GCLK] getNet]]] [regsub -all {\W+} $name _] $clock_target
+}
+
+# Split a gate's registers into groups no larger than the tree's largest leaf
+# Each cut halves the group along its longer side. A single buffer for the 120 registers of the
+# minima's lookup gave them a clock slew of 212 ps at TT.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set places [lmap sink $sinks {concat [[$sink getInst] getLocation] [list $sink]}]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+# Give each new clock gate a buffer for each group of its registers, as the tree gives every frozen
+# gate its own
 set leaf_limit 0
 foreach net [leaves_of [tree_below [[$block findBTerm clk] getNet]]] {
   set leaf_limit [expr {max($leaf_limit, [llength [sinks_of $net]])}]
@@ -381,32 +433,84 @@ foreach inst [$block getInsts] {
   set gated_net [[$inst findITerm GCLK] getNet]
   set sinks [sinks_of $gated_net]
   if {![llength $sinks]} continue
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-  }
-  set master_name [lindex $::env(CTS_BUFFERS) [expr {[llength $sinks] > 10 ? 1 : 0}]]
-  set name "[$inst getName]_clock_buffer"
-  set buffer [odb::dbInst_create $block [$db findMaster $master_name] [regsub -all {\W+} $name _]]
-  set net [odb::dbNet_create $block "[regsub -all {\W+} [$gated_net getName] _]_buffered"]
-  $net setSigType CLOCK
   $gated_net setSigType CLOCK
-  [$buffer findITerm A] connect $gated_net
-  [$buffer findITerm Y] connect $net
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
+  set groups [split_sinks $sinks $leaf_limit]
+  set group_index 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set master_name [lindex $::env(CTS_BUFFERS) [expr {[llength $group] > 10 ? 1 : 0}]]
+    set suffix [expr {[llength $groups] > 1 ? "_$group_index" : ""}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master_name] \
+      [regsub -all {\W+} "[$inst getName]_clock_buffer$suffix" _]]
+    set net [odb::dbNet_create $block "[regsub -all {\W+} [$gated_net getName] _]_buffered$suffix"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend clock_buffers $buffer
+    add_new $buffer
+    puts [format "  %s: %s drives %d registers" [$buffer getName] $master_name [llength $group]]
+    incr group_index
   }
-  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
-  lappend clock_buffers $buffer
-  add_new $buffer
-  puts [format "  %s: %s drives %d registers" [$buffer getName] $master_name [llength $sinks]]
 }
 step "clock: [llength $clock_buffers] new clock buffers"
+
+# Move each new clock gate to the leaf that brings its registers nearest the target
+# The gate and its buffer delay the registers behind it, so the gate's own clock pin is aimed that
+# much earlier than the target.
+estimate_parasitics -placement
+set leaf_arrivals {}
+set ungated_leaves [leaves_of [tree_below [[$block findBTerm clk] getNet]]]
+set leaf_load {}
+set leaf_limit 0
+foreach net $ungated_leaves {
+  set count [llength [sinks_of $net]]
+  set leaf_limit [expr {max($leaf_limit, $count)}]
+  dict set leaf_load [$net getId] $count
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![is_new $inst]} continue
+  set gate_pin [$inst findITerm CLK]
+  set registers {}
+  foreach net [tree_below [[$inst findITerm GCLK] getNet]] {
+    foreach sink [sinks_of $net] {
+      set value [clock_arrival $sink]
+      if {$value ne ""} {
+        lappend registers $value
+      }
+    }
+  }
+  set gate_arrival [clock_arrival $gate_pin]
+  if {![llength $registers] || $gate_arrival eq ""} continue
+  set delay [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $gate_arrival}]
+  set goal [expr {$clock_target - $delay}]
+  set best [best_leaf $inst $ungated_leaves $leaf_load $leaf_limit $goal $::env(ECO_CLOCK_REACH)]
+  if {$best eq ""} continue
+  lassign $best cost net span arrival
+  set old [$gate_pin getNet]
+  if {$net ne $old && abs($arrival - $goal) + 5.0 < abs($gate_arrival - $goal)} {
+    $gate_pin disconnect
+    $gate_pin connect $net
+    dict incr leaf_load [$net getId]
+    dict incr leaf_load [$old getId] -1
+    lappend clock_nets $old $net
+  } else {
+    set arrival $gate_arrival
+  }
+  puts [format "  %-50s gate and buffer %5.1f ps, clock pin at %6.1f ps for %6.1f ps, on %s" \
+    [$inst getName] $delay $arrival $goal [[$gate_pin getNet] getName]]
+}
 
 # Scan enable
 
@@ -503,15 +607,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   dict set chains $chain [list $flops $links]
 }
 
-# Share the new scan flops in equal parts among the chains that pass within 10 um of them
-# Each flop, nearest first, goes to the nearest of those chains that still has room.
+# Share the new scan flops in equal parts among all the chains, so that they stay balanced
+# Each flop, nearest first, goes to the nearest chain that still has room. In the first trial the
+# flops went to the three chains that pass within 10 um, which left those 81 flops longer.
 set open_flops {}
 foreach inst $new_cells {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
     lappend open_flops $inst
   }
 }
-set near {}
 set nearest_chains {}
 foreach inst $open_flops {
   set spans {}
@@ -524,13 +628,10 @@ foreach inst $open_flops {
       }
     }
     lappend spans [list $best $chain]
-    if {$best <= 10.0} {
-      dict set near $chain 1
-    }
   }
   dict set nearest_chains $inst [lsort -real -index 0 $spans]
 }
-set quota [expr {int(ceil([llength $open_flops] / double(max(1, [dict size $near]))))}]
+set quota [expr {int(ceil([llength $open_flops] / double($chain_count)))}]
 set joining {}
 set order [lsort -real -index 0 [lmap inst $open_flops {list [lindex [dict get $nearest_chains $inst] 0 0] $inst}]]
 foreach entry $order {
@@ -538,13 +639,13 @@ foreach entry $order {
   foreach candidate [dict get $nearest_chains $inst] {
     set chain [lindex $candidate 1]
     set taken [expr {[dict exists $joining $chain] ? [llength [dict get $joining $chain]] : 0}]
-    if {[dict exists $near $chain] && $taken < $quota} {
+    if {$taken < $quota} {
       dict lappend joining $chain $inst
       break
     }
   }
 }
-step "scan: [llength $open_flops] new scan flops to stitch, up to $quota in each of [dict size $near] chains"
+step "scan: [llength $open_flops] new scan flops to stitch, up to $quota in each of $chain_count chains"
 
 # Insert each chain's new flops as one run, snaking through the rows as the stitcher does, after
 # the frozen flop nearest the run's first flop. The run takes over that flop's link, hold buffers
@@ -684,81 +785,13 @@ set clock_report [list \
     [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]]]
 puts [join $clock_report "\n"]
 
-# Repair slew, setup and hold on the nets that the change touched
-# Every unchanged net is held, and so is every frozen cell that sits on held nets alone, so repair
-# buffers only the ECO's nets and sizes only its own cells and the frozen cells that they meet.
-# The scan enable is lifted from its case for the slew repair, as in the tree stage.
-set held_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set id [$net getId]
-  if {[dict exists $frozen_pins $id] && ![dict exists $reroute $id]} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [$iterm getId]
-    }
-    if {[lsort -integer $pins] eq [dict get $frozen_pins $id]} {
-      $net setDoNotTouch 1
-      incr held_nets
-    }
-  }
-}
-set held_cells 0
-foreach inst [$block getInsts] {
-  if {[is_new $inst]} continue
-  set held 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
-      set held 0
-    }
-  }
-  if {$held} {
-    $inst setDoNotTouch 1
-    incr held_cells
-  }
-}
+# Repair slew, setup and hold on the nets that the change touched, the frozen rest held
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-step "repair: $held_nets unchanged nets and $held_cells frozen cells held"
-report_worst_slack -max
-report_worst_slack -min
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-# Pin swaps, gate clones and buffer removal would change pins of held nets, so they are left out.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+eco_repair $::env(RESULTS_DIR)/eco_netlist_nets.txt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_layout_setup.rpt
-unset_dont_use $::env(HOLD_BUFFERS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 30 \
-  -skip_pin_swap -skip_buffer_removal
-# Open the frozen end points that new logic now reaches too early, and repair hold again
-# A rewired cone can start from a new register that is clocked earlier than the old one, so a
-# frozen input net then needs hold buffers of its own.
-set opened 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set related 0
-  foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell ne "" && [is_new [sta::sta_to_db_inst $cell]]} {
-      set related 1
-      break
-    }
-  }
-  if {!$related || [catch {sta::sta_to_db_pin [get_property $path endpoint]} iterm] || $iterm eq "NULL"} continue
-  set net [$iterm getNet]
-  $net setDoNotTouch 0
-  [$iterm getInst] setDoNotTouch 0
-  dict set reroute [$net getId] 1
-  incr opened
-}
-if {$opened} {
-  step "repair: hold repaired again at $opened frozen end points that new logic reaches"
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 30 \
-    -skip_pin_swap -skip_buffer_removal
-}
 
 set resized {}
 dict for {name master} $masters {
@@ -768,12 +801,6 @@ dict for {name master} $masters {
   }
 }
 step "repair: [llength $resized] frozen cells resized in place"
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
 foreach inst [$block getInsts] {
   if {![dict exists $frozen_places [$inst getName]] && ![is_new $inst]} {
     add_new $inst

@@ -31,7 +31,7 @@ index cc32947..da0e243 100644
  
  endpackage
 diff --git a/rtl/fmt_slice.sv b/rtl/fmt_slice.sv
-index 85346ab..2382450 100644
+index 85346ab..b494fa2 100644
 --- a/rtl/fmt_slice.sv
 +++ b/rtl/fmt_slice.sv
 @@ -62,6 +62,9 @@ module fmt_slice
@@ -56,7 +56,7 @@ index 85346ab..2382450 100644
    );
  
    // compress
-@@ -161,6 +167,38 @@ module fmt_slice
+@@ -161,6 +167,40 @@ module fmt_slice
      .sel_close       (sel_close)
    );
  
@@ -76,6 +76,8 @@ index 85346ab..2382450 100644
 +    .write_valid          (write_valid),
 +    .write_addr           (write_addr),
 +    .write_data           (write_data[14:0]),
++    .sort_valid           (sort_out_valid),
++    .sort_data            (sort_out_data),
 +    .sel_valid            (sel_valid),
 +    .sel_close            (sel_close),
 +    .sel_last             (sel_last),
@@ -95,7 +97,7 @@ index 85346ab..2382450 100644
    // pack
    logic [BEAT_POINTER_BITS-1:0]  read_beat;
    logic [DESCRIPTOR_BITS-1:0]    descriptor_used;
-@@ -180,12 +218,13 @@ module fmt_slice
+@@ -180,12 +220,13 @@ module fmt_slice
      .clk             (clk),
      .rst_n           (rst_n),
      .scan_en         (scan_en),
@@ -139,10 +141,10 @@ index f7ddf01..4ae39d9 100644
    logic [10:0]           center_phi [REGIONS];
 diff --git a/rtl/fmt_threshold.sv b/rtl/fmt_threshold.sv
 new file mode 100644
-index 0000000..99d446d
+index 0000000..4b9b918
 --- /dev/null
 +++ b/rtl/fmt_threshold.sv
-@@ -0,0 +1,210 @@
+@@ -0,0 +1,231 @@
 +// Per-type minimum pT
 +module fmt_threshold
 +  import fmt_pkg::*;
@@ -154,6 +156,9 @@ index 0000000..99d446d
 +  input  logic                      write_valid,
 +  input  logic [7:0]                write_addr,
 +  input  logic [14:0]               write_data,
++
++  input  logic                      sort_valid,
++  input  logic [N*PACKED_BITS-1:0]  sort_data,
 +
 +  input  logic                      sel_valid,
 +  input  logic                      sel_close,
@@ -182,11 +187,12 @@ index 0000000..99d446d
 +  localparam int SORT_LAYERS = LOG_N * (LOG_N + 1) / 2;
 +  localparam int SORT_STAGES = SORT_LAYERS / 2;
 +
-+  // A region's last beat is compressed SORT_STAGES + 2 edges before this
-+  // stage registers the region. A threshold write lands as many edges later
-+  // than a limit write does, so that each region sees exactly the thresholds
-+  // in force at its last beat, as for its limit.
-+  localparam int WRITE_DELAY = SORT_STAGES + 2;
++  // A region's last beat is compressed SORT_STAGES + 1 edges before select
++  // registers the region, and each rank's minimum is looked up on that same
++  // edge. A threshold write lands as many edges later than a limit write
++  // does, so that each region sees exactly the thresholds in force at its
++  // last beat, as for its limit.
++  localparam int WRITE_DELAY = SORT_STAGES + 1;
 +
 +  // decode a threshold address
 +  logic min_pt_write;
@@ -264,20 +270,37 @@ index 0000000..99d446d
 +    assign min_pt[t] = min_q;
 +  end
 +
++  // Look up each rank's minimum as select registers the rank
++  // The 8-way lookup and its fan-out on the type bits then leave the cycle
++  // of the compare and the counts, which reads this register instead.
++  logic [PT_BITS-1:0] rank_min [N];
++  logic               lookup_clk;
++
++  fmt_clock_gate u_lookup_gate (
++    .clk         (clk),
++    .enable      (sort_valid),
++    .test_enable (scan_en),
++    .gated_clk   (lookup_clk)
++  );
++
++  for (genvar r = 0; r < N; r++) begin : g_lookup
++    always_ff @(posedge lookup_clk) begin
++      rank_min[r] <= min_pt[sort_data[r*PACKED_BITS + TYPE_LOW +: 3]];
++    end
++  end
++
 +  // compare every candidate with the minimum of its type
 +  logic [N-1:0] passing;
 +  logic [N-1:0] suppressed;
 +
 +  for (genvar r = 0; r < N; r++) begin : g_rank
 +    logic [PT_BITS-1:0] pt;
-+    logic [2:0]         type_field;
 +    logic               present;
 +    logic               reaches;
 +
 +    assign pt = sel_cand[r*PACKED_BITS +: PT_BITS];
-+    assign type_field = sel_cand[r*PACKED_BITS + TYPE_LOW +: 3];
 +    assign present = pt != '0;
-+    assign reaches = pt >= min_pt[type_field];
++    assign reaches = pt >= rank_min[r];
 +
 +    assign passing[r] = present && reaches;
 +    assign suppressed[r] = present && !reaches;

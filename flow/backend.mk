@@ -27,26 +27,38 @@ slice-final: slice-setup
 
 # Views of the routed slice for the top's back end and sign-off, and for hand-off
 # The abstract comes from the placed stage's script, pointed at the final database. Liberty is
-# written one corner and one mode a session, on the final parasitics.
-final_view = $(STAGE) $(SLICE_VIEWS)/$(2)_$(1).stamp \
-  $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/fmt_slice/final_views.tcl \
+# written one corner and one mode a session, on the final parasitics. The ECO slice's views are
+# written by the same recipe from its own configuration and final folder (slice-views-of).
+VIEWS_CONFIG ?= $(SLICE_CONFIG)
+VIEWS_FINAL ?= $(SLICE_FINAL)
+VIEWS_DIR ?= $(SLICE_VIEWS)
+final_view = $(STAGE) $(VIEWS_DIR)/$(2)_$(1).stamp \
+  $(VIEWS_CONFIG) $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/fmt_slice/final_views.tcl \
   $(FLOW_DIR)/fmt_slice/view_arcs.tcl $(FLOW_DIR)/fmt_slice/view_tables.py $(FLOW_DIR)/shift_case.tcl \
-  $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.spef -- \
-  $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/fmt_slice/final_views.tcl RUN_LOG_NAME_STEM=final_views_$(2)_$(1) \
-  VIEW_CORNER=$(1) VIEW_MODE=$(2) SLICE_VIEW_DIR=$(SLICE_VIEWS)
+  $(VIEWS_FINAL)/6_final.odb $(VIEWS_FINAL)/6_final.spef -- \
+  $(ORFS) DESIGN_CONFIG=$(VIEWS_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/fmt_slice/final_views.tcl RUN_LOG_NAME_STEM=final_views_$(2)_$(1) \
+  VIEW_CORNER=$(1) VIEW_MODE=$(2) SLICE_VIEW_DIR=$(VIEWS_DIR)
 
-slice-final-views: slice-final
-	@$(STAGE) $(SLICE_VIEWS)/lef.stamp \
-	  $(SLICE_CONFIG) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/fmt_slice/views.tcl $(SLICE_FINAL)/6_final.odb -- \
-	  $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/fmt_slice/views.tcl RUN_LOG_NAME_STEM=final_views_lef \
-	  VIEW_CORNER=lef RESULTS_DIR=$(SLICE_FINAL) SLICE_VIEW_STAGE=6_final SLICE_VIEW_DIR=$(SLICE_VIEWS)
+define slice_views_recipe
+	@$(STAGE) $(VIEWS_DIR)/lef.stamp \
+	  $(VIEWS_CONFIG) $(SLICE_CONFIG) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/fmt_slice/views.tcl $(VIEWS_FINAL)/6_final.odb -- \
+	  $(ORFS) DESIGN_CONFIG=$(VIEWS_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/fmt_slice/views.tcl RUN_LOG_NAME_STEM=final_views_lef \
+	  VIEW_CORNER=lef RESULTS_DIR=$(VIEWS_FINAL) SLICE_VIEW_STAGE=6_final SLICE_VIEW_DIR=$(VIEWS_DIR)
 	@$(call final_view,SS,func) & slow=$$!; $(call final_view,TT,func) & typical=$$!; $(call final_view,FF,func) & fast=$$!; \
 	  failed=0; for job in $$slow $$typical $$fast; do wait $$job || failed=1; done; exit $$failed
 	@$(call final_view,SS,shift) & slow=$$!; $(call final_view,TT,shift) & typical=$$!; $(call final_view,FF,shift) & fast=$$!; \
 	  failed=0; for job in $$slow $$typical $$fast; do wait $$job || failed=1; done; exit $$failed
-	@cp -p $(SLICE_FINAL)/6_final.v $(SLICE_VIEWS)/fmt_slice.v
-	@cp -p $(SLICE_FINAL)/6_final.spef $(SLICE_VIEWS)/fmt_slice.spef
-	@echo "slice views: $(SLICE_VIEWS)"
+	@cp -p $(VIEWS_FINAL)/6_final.v $(VIEWS_DIR)/fmt_slice.v
+	@cp -p $(VIEWS_FINAL)/6_final.spef $(VIEWS_DIR)/fmt_slice.spef
+	@echo "slice views: $(VIEWS_DIR)"
+endef
+
+.PHONY: slice-views-of
+slice-final-views: slice-final
+	$(slice_views_recipe)
+
+slice-views-of:
+	$(slice_views_recipe)
 
 slice-signoff: slice-final
 	signoff run signoff/fmt_slice.toml -j 8 --out build/signoff/fmt_slice

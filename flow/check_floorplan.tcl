@@ -94,6 +94,7 @@ foreach bank $banks expected {MY R0 MY R0} gap {0 10 0 10} {
 
 # Measure utilization of the area left for standard cells
 # The banks and their halos come off the core. The planned ECO cells count at the average cell area.
+# Fill is left out, because a final database has every gap filled.
 set free [expr {double([$core dx]) * [$core dy]}]
 foreach bank $banks {
   set box [[lindex $bank 1] getBBox]
@@ -103,24 +104,53 @@ foreach bank $banks {
   set y2 [expr {min([$core yMax], [$box yMax] + $halo)}]
   set free [expr {$free - double($x2 - $x1) * ($y2 - $y1)}]
 }
-set cell_area 0.0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  if {[$master getType] ne "CORE_WELLTAP"} {
-    incr cells
+proc cell_area {block} {
+  set area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] ne "CORE_WELLTAP"} {
+      incr cells
+    }
   }
+  return [list $area $cells]
 }
-set eco_area [expr {$::env(ECO_CELLS) * $cell_area / $cells}]
-set utilization [expr {100.0 * ($cell_area + $eco_area) / $free}]
 set target $::env(UTILIZATION_TARGET)
 set tolerance $::env(UTILIZATION_TOLERANCE)
-puts [format "       cell area %.0f um2, ECO allowance %.0f um2, free area %.0f um2" \
-  [expr {$cell_area / $micron / $micron}] [expr {$eco_area / $micron / $micron}] [expr {$free / $micron / $micron}]]
-judge "utilization" [format "%.1f%%" $utilization] "$target +- $tolerance%" \
-  [expr {abs($utilization - $target) <= $tolerance}]
+lassign [cell_area $block] cell_area cells
+
+# A database that holds the change is judged against the one it started from (CHECK_FROZEN_DB),
+# which was sized with the allowance. The change may grow the cell area by that allowance, taken at
+# the frozen mean cell size, and by the tolerance of the target.
+if {[info exists ::env(CHECK_FROZEN_DB)] && $::env(CHECK_FROZEN_DB) ne ""} {
+  set frozen_path $::env(CHECK_FROZEN_DB)
+  if {![file readable $frozen_path]} {
+    error "cannot read the frozen database $frozen_path"
+  }
+  set frozen_db [odb::dbDatabase_create]
+  odb::read_db $frozen_db $frozen_path
+  set frozen_block [[$frozen_db getChip] getBlock]
+  puts "       frozen database $frozen_path"
+  lassign [cell_area $frozen_block] frozen_area frozen_cells
+  set eco_area [expr {$::env(ECO_CELLS) * $frozen_area / $frozen_cells}]
+  set utilization [expr {100.0 * $cell_area / $free}]
+  set growth [expr {100.0 * ($cell_area - $frozen_area) / $free}]
+  set allowance [expr {100.0 * $eco_area / $free}]
+  puts [format "       cell area %.0f um2, frozen %.0f um2, ECO allowance %.0f um2, free area %.0f um2, utilization %.1f%%" \
+    [expr {$cell_area / $micron / $micron}] [expr {$frozen_area / $micron / $micron}] \
+    [expr {$eco_area / $micron / $micron}] [expr {$free / $micron / $micron}] $utilization]
+  judge "utilization added by the change" [format "%.1f%%" $growth] [format "<= %.1f + %s%%" $allowance $tolerance] \
+    [expr {$growth <= $allowance + $tolerance}]
+} else {
+  set eco_area [expr {$::env(ECO_CELLS) * $cell_area / $cells}]
+  set utilization [expr {100.0 * ($cell_area + $eco_area) / $free}]
+  puts [format "       cell area %.0f um2, ECO allowance %.0f um2, free area %.0f um2" \
+    [expr {$cell_area / $micron / $micron}] [expr {$eco_area / $micron / $micron}] [expr {$free / $micron / $micron}]]
+  judge "utilization" [format "%.1f%%" $utilization] "$target +- $tolerance%" \
+    [expr {abs($utilization - $target) <= $tolerance}]
+}
 
 # Check that no cell sits in a bank halo
 set intruders 0
@@ -137,6 +167,60 @@ foreach inst [$block getInsts] {
   }
 }
 judge "cells in bank halos" $intruders "0" [expr {$intruders == 0}]
+
+# Locate the cells that the change added
+if {[info exists frozen_block]} {
+  set frozen_names {}
+  foreach inst [$frozen_block getInsts] {
+    dict set frozen_names [$inst getName] 1
+  }
+
+  # Find the ECO area, the soft blockage that the floorplan limits to 30%
+  set eco_box ""
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] && [$blockage getMaxDensity] == 30} {
+      set eco_box [$blockage getBBox]
+    }
+  }
+  judge "ECO area" [expr {$eco_box eq "" ? "none" : "found"}] "found" [expr {$eco_box ne ""}]
+
+  # Measure each new cell's distance from the ECO area, and the area's density
+  set added 0
+  set inside 0
+  set distances {}
+  set occupied 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || $eco_box eq ""} continue
+    set box [$inst getBBox]
+    set overlap_x [expr {min([$box xMax], [$eco_box xMax]) - max([$box xMin], [$eco_box xMin])}]
+    set overlap_y [expr {min([$box yMax], [$eco_box yMax]) - max([$box yMin], [$eco_box yMin])}]
+    if {$overlap_x > 0 && $overlap_y > 0} {
+      set occupied [expr {$occupied + double($overlap_x) * $overlap_y}]
+    }
+    if {[dict exists $frozen_names [$inst getName]]} continue
+    incr added
+    set dx [expr {max([$eco_box xMin] - [$box xMin], [$box xMax] - [$eco_box xMax], 0)}]
+    set dy [expr {max([$eco_box yMin] - [$box yMin], [$box yMax] - [$eco_box yMax], 0)}]
+    if {$dx == 0 && $dy == 0} {
+      incr inside
+    } else {
+      lappend distances [expr {hypot($dx, $dy) / $micron}]
+    }
+  }
+  judge "new cells" $added "> 0" [expr {$added > 0}]
+  if {$added} {
+    set distances [lsort -real $distances]
+    set outside [llength $distances]
+    set median [expr {$outside ? [lindex $distances [expr {$outside / 2}]] : 0.0}]
+    set largest [expr {$outside ? [lindex $distances end] : 0.0}]
+    set area_size [expr {double([$eco_box getDX]) * [$eco_box getDY]}]
+    puts [format "       new cells: %d in the ECO area, %d outside it (median %.2f um, largest %.2f um away)" \
+      $inside $outside $median $largest]
+    puts [format "       ECO area density %.1f%% of %.1f um2" [expr {100.0 * $occupied / $area_size}] \
+      [expr {$area_size / $micron / $micron}]]
+  }
+}
 
 # Rebuild the reserved M6 bands from the track grid
 set m6 [$tech findLayer M6]

@@ -72,29 +72,43 @@ eco-equiv: eco-netlist
 	  python3 $(FMT_ROOT)/eco/eco_equiv.py --gold $(ECO_RESULTS)/1_2_yosys.v --gate $(ECO_RESULTS)/eco_netlist.v \
 	  --liberty $(ECO_LIBERTY) --work $(ECO_OBJECTS)/eco_equiv
 
-# Place, clock, stitch and repair the change on the frozen layout, every frozen cell locked, then route it
-.PHONY: eco-layout eco-route eco-final eco-final-equiv
+# Place, clock, stitch and repair the change on the frozen layout, every frozen cell locked, then
+# route the whole slice again from that placement and finish it with the slice's own stages
+.PHONY: eco-layout eco-grt eco-route eco-setup eco-final eco-compare eco-final-equiv eco-views
+
+# Run an ECO stage: name, script, input database, further settings
+eco_stage = $(STAGE) $(ECO_RESULTS)/$(1).stamp \
+  $(ECO_CONFIG) $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl $(FMT_ROOT)/eco/eco_common.tcl $(2) \
+  $(ECO_RESULTS)/$(3) -- \
+  $(ORFS) DESIGN_CONFIG=$(ECO_CONFIG) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(1) $(4)
 
 eco-layout: eco-netlist
-	@$(STAGE) $(ECO_RESULTS)/eco_layout.stamp $(ECO_CONFIG) $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl \
-	  $(ECO_RESULTS)/eco_netlist.odb $(ECO_RESULTS)/eco_netlist_nets.txt $(FMT_ROOT)/eco/eco_layout.tcl -- \
-	  $(ORFS) DESIGN_CONFIG=$(ECO_CONFIG) run RUN_SCRIPT=$(FMT_ROOT)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout
+	@$(call eco_stage,eco_layout,$(FMT_ROOT)/eco/eco_layout.tcl,eco_netlist.odb)
 
-eco-route: eco-layout
-	@$(STAGE) $(ECO_RESULTS)/eco_route.stamp $(ECO_CONFIG) $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl \
-	  $(ECO_RESULTS)/eco_layout.odb $(ECO_RESULTS)/eco_locked.txt $(FMT_ROOT)/eco/eco_route.tcl -- \
-	  $(ORFS) DESIGN_CONFIG=$(ECO_CONFIG) run RUN_SCRIPT=$(FMT_ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+eco-grt: eco-layout
+	@$(call eco_stage,5_1_grt,$(FMT_ROOT)/eco/eco_grt.tcl,eco_layout.odb)
 
-# Fill, write the final views next to each other as the slice's finish does, and stream the GDS
+eco-route: eco-grt
+	@$(call eco_stage,5_2_route,$(FLOW_DIR)/fmt_slice/route.tcl,5_1_grt.odb)
+
+eco-setup: eco-route
+	@$(call eco_stage,5_3_setup,$(FLOW_DIR)/fmt_slice/route_setup.tcl,5_2_route.odb)
+
+# Fill, unlock and write the final database and views as the slice's finish does, and stream the GDS
 ECO_FINAL = $(ECO_WORK)/final
+ECO_VIEWS = $(ECO_WORK)/views
 
-eco-final: eco-route
-	@$(STAGE) $(ECO_FINAL)/6_final.stamp $(ECO_CONFIG) $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl \
-	  $(ECO_RESULTS)/eco_route.odb $(ECO_FROZEN_DB) $(FMT_ROOT)/eco/eco_final.tcl -- \
-	  $(ORFS) DESIGN_CONFIG=$(ECO_CONFIG) run RUN_SCRIPT=$(FMT_ROOT)/eco/eco_final.tcl RUN_LOG_NAME_STEM=eco_final \
-	  ECO_FROZEN_DB=$(ECO_FROZEN_DB)
+eco-final: eco-setup
+	@$(call eco_stage,6_final,$(FLOW_DIR)/finish.tcl,5_3_setup.odb,ROUTED_STAGE=5_3_setup)
 	@$(STAGE) $(ECO_FINAL)/6_final_gds.stamp $(ECO_FINAL)/6_final.def -- \
 	  $(ORFS) DESIGN_CONFIG=$(ECO_CONFIG) RESULTS_DIR=$(ECO_FINAL) do-gds
+
+# Compare the final database with the frozen one: cells added, removed, resized and moved, outline,
+# pins and the M6 bands
+eco-compare: eco-final
+	@$(STAGE) $(ECO_FINAL)/eco_compare.stamp $(ECO_FINAL)/6_final.odb $(ECO_FROZEN_DB) $(FMT_ROOT)/eco/eco_compare.tcl -- \
+	  $(ORFS) DESIGN_CONFIG=$(ECO_CONFIG) run RUN_SCRIPT=$(FMT_ROOT)/eco/eco_compare.tcl RUN_LOG_NAME_STEM=eco_compare \
+	  ECO_FROZEN_DB=$(ECO_FROZEN_DB)
 
 # Prove the final netlist, clock and hold buffers included, against the ECO synthesis
 eco-final-equiv: eco-final
@@ -102,3 +116,7 @@ eco-final-equiv: eco-final
 	  $(FMT_ROOT)/eco/eco_equiv.py $(FMT_ROOT)/eco/netlist.py -- \
 	  python3 $(FMT_ROOT)/eco/eco_equiv.py --gold $(ECO_RESULTS)/1_2_yosys.v --gate $(ECO_FINAL)/6_final.v \
 	  --liberty $(ECO_LIBERTY) --work $(ECO_OBJECTS)/eco_final_equiv
+
+# Views of the ECO slice, written as the frozen slice's are
+eco-views: eco-final
+	@$(MAKE) --no-print-directory slice-views-of VIEWS_CONFIG=$(ECO_CONFIG) VIEWS_FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS)

@@ -11,6 +11,13 @@ if {[info exists ::env(ROUTED_STAGE)]} {
 set ::clock_tree_built 1
 read_constraints
 
+# Cells that an ECO kept locked through its routing are placed again
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Fill every gap in the rows
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
 set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]

@@ -71,13 +71,19 @@ def power_block():
 
 
 def main():
-    path = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "signoff/alstonite_fmt.toml")
-    text = path.read_text()
+    # The top's layout is the same with the ECO slice, so both configurations get the same bumps.
+    paths = [pathlib.Path(name) for name in sys.argv[1:]] or [
+        pathlib.Path("signoff/alstonite_fmt.toml"),
+        pathlib.Path("signoff/alstonite_fmt_eco.toml"),
+    ]
     pattern = re.compile(re.escape(BEGIN) + ".*?" + re.escape(END), re.S)
-    if not pattern.search(text):
-        sys.exit(f"{path} has no supply bump block to replace")
-    path.write_text(pattern.sub(lambda match: power_block(), text))
-    print(f"wrote the supply bumps into {path}", file=sys.stderr)
+    block = power_block()
+    for path in paths:
+        text = path.read_text()
+        if not pattern.search(text):
+            sys.exit(f"{path} has no supply bump block to replace")
+        path.write_text(pattern.sub(lambda match: block, text))
+        print(f"wrote the supply bumps into {path}", file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -1,26 +1,9 @@
-# ECO fill and final database
+# ECO against the frozen slice
 
 source $::env(FMT_FLOW)/common.tcl
 
-read_libraries
-read_db $::env(RESULTS_DIR)/eco_route.odb
-set ::clock_tree_built 1
-read_constraints
-
+read_db $::env(FINAL_DIR)/6_final.odb
 set block [ord::get_db_block]
-
-# Fill every gap in the rows, with plain fillers as the frozen finish does
-set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
-filler_placement $fillers
-check_placement
-global_connect
-check_supplies
-
-# Write the final database, with the reserved M6 bands kept for the top's routing
-set final $::env(FINAL_DIR)
-file mkdir $final
-write_db $final/6_final.odb
-puts "eco_final: wrote $final/6_final.odb"
 
 # Compare the cells and places with the frozen database
 set frozen_db [odb::dbDatabase_create]
@@ -41,9 +24,11 @@ set added 0
 set removed 0
 set moved 0
 set resized 0
+set removed_names {}
 dict for {name place} $before {
   if {![dict exists $after $name]} {
     incr removed
+    lappend removed_names $name
     continue
   }
   set now [dict get $after $name]
@@ -86,48 +71,6 @@ if {[llength [$frozen_block getBTerms]] != [llength [$block getBTerms]]} {
 set obstructions [llength [$block getObstructions]]
 set frozen_obstructions [llength [$frozen_block getObstructions]]
 
-# Write the DEF for streaming, without the reserved bands' blockage shapes
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $final/6_final.def
-puts "eco_final: wrote $final/6_final.def"
-
-# Write the netlist without the physical cells
-write_verilog -remove_cells $physical $final/6_final.v
-puts "eco_final: wrote $final/6_final.v"
-
-# Extract the parasitics and time both corners on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/6_final.spef
-puts "eco_final: wrote $final/6_final.spef"
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $final/6_final.spef
-}
-set timing {}
-foreach corner $::env(CORNERS) {
-  set slacks {}
-  foreach delay {max min} {
-    set worst [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
-    if {![llength $worst]} {
-      error "no $delay path is timed at $corner"
-    }
-    lappend slacks [get_property [lindex $worst 0] slack]
-  }
-  lappend timing [format "  %-4s setup %8.1f ps   hold %8.1f ps" $corner {*}$slacks]
-}
-set report $::env(REPORTS_DIR)/eco_final_timing.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
-foreach corner $::env(CORNERS) {
-  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 >> $report
-}
-report_tns
-report_wns
-report_clock_skew
-report_design_area
-report_flavours
-
 set lines [list \
   "frozen database      $::env(ECO_FROZEN_DB)" \
   "cells added          $added" \
@@ -136,11 +79,13 @@ set lines [list \
   "cells moved          $moved" \
   "outline              $outline" \
   "pins                 $pins" \
-  "M6 band obstructions $obstructions kept, $frozen_obstructions in the frozen database" \
-  "" \
-  "Worst slack, func mode, extracted parasitics" \
-  {*}$timing]
-set file [open $::env(REPORTS_DIR)/eco_final.rpt w]
+  "M6 band obstructions $obstructions kept, $frozen_obstructions in the frozen database"]
+# List the removed cells for the sign-off configuration's frozen exceptions
+set file [open $::env(FINAL_DIR)/eco_removed.txt w]
+puts $file [join [lsort $removed_names] "\n"]
+close $file
+
+set file [open $::env(REPORTS_DIR)/eco_compare.rpt w]
 puts $file [join $lines "\n"]
 close $file
 puts [join $lines "\n"]

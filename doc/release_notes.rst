@@ -1,0 +1,127 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Alstonite-FMT is the block ``alstonite_fmt`` in ASAP7 at
+1.002 GHz, with the slice ``fmt_slice`` in all four placements carrying the
+minimum-pT ECO. The ECO replaces zero-pT suppression with a programmable
+minimum pT for each candidate type, and the region header's spare bits count
+the suppressed candidates (Specification, Planned change). It is laid onto the
+frozen routed slice by the scripts in ``eco/``, with the RTL and test changes
+as patches applied to a copy of the frozen sources. The slice's outline, pins
+and macro placement are those of the frozen slice. The top's own layout is the
+frozen one, and its GDS carries the ECO slice.
+
+The frozen design stays buildable from the same checkout, because the ECO
+never edits the frozen sources or scripts. It is not part of the release.
+
+Building the hand-off
+---------------------
+
+``make handoff`` (or ``make``) builds the ECO slice and its views, the top with
+the ECO slice and its views, and the resolved constraints of both levels, and
+collects them in ``build/handoff``. Each constraint set is checked against the
+flow's constraints on the same layout before it is collected (Integration
+notes, Constraints), and a set that fails stops the build. The hand-off is
+collected in ``build/handoff.partial`` and moved to ``build/handoff`` only when
+it is complete, so a collection that fails leaves the previous hand-off as it
+was.
+
+==================================  =================================================
+Target                              What it builds
+==================================  =================================================
+``make handoff``                    release 1.0 in ``build/handoff``
+``make eco-top-views``              abstract and Liberty of the top with the ECO slice
+``make eco-handoff-constraints``    the twelve resolved constraint sets of the ECO
+                                    layouts, each checked
+``make handoff-frozen``             the frozen design's hand-off in
+                                    ``build/handoff_frozen``, labelled as not a release
+==================================  =================================================
+
+Contents
+--------
+
+===========================================  ==================================================
+File                                         Contents
+===========================================  ==================================================
+``README``                                   what the folder holds
+``RELEASE``                                  release label: commit, sign-off runs, estimates
+``MANIFEST``                                 SHA-256 sum of every other file
+``alstonite_fmt/alstonite_fmt.gds``          the block, with the ECO slice merged in
+``alstonite_fmt/alstonite_fmt.lef``          block abstract with the reserved M6 tracks open
+``alstonite_fmt/alstonite_fmt_SS.lib``       block timing view at SS (also TT and FF)
+``alstonite_fmt/alstonite_fmt.v``            top netlist
+``alstonite_fmt/alstonite_fmt.spef``         parasitics of the top's own nets
+``alstonite_fmt/alstonite_fmt_func_SS.sdc``  block constraints for each mode (``func``,
+                                             ``shift``) and corner, budgets resolved
+``fmt_slice/fmt_slice.gds``                  the ECO slice
+``fmt_slice/fmt_slice.lef``                  slice abstract
+``fmt_slice/fmt_slice_SS.lib``               slice timing view at SS (also TT and FF)
+``fmt_slice/fmt_slice_shift_SS.lib``         slice timing view in scan shift (also TT and FF)
+``fmt_slice/fmt_slice.v``                    slice netlist
+``fmt_slice/fmt_slice.spef``                 slice parasitics
+``fmt_slice/fmt_slice_func_SS.sdc``          slice constraints for each mode and corner
+``fmt_slice/fmt_slice_pin_order.rst``        slice pin order, printed from the abstract
+``signoff/``                                 sign-off configurations with the limits and port
+                                             budgets, the list of open items, and the report
+                                             of each sign-off run
+``eco/``                                     the ECO's scripts and patches
+``runs/``                                    run records and the runs table
+===========================================  ==================================================
+
+The slice views are for flat timing of the chip with the four copies of the
+slice. Use each constraint file with the Liberty files of its own corner. The
+pin order, budgets and constraint files are described in the Integration
+notes.
+
+Power, and every figure that passes through an SRAM bank, rest on the kit's
+abstract SRAM model (2.5 mW a bank) and are estimates.
+
+Release label
+-------------
+
+``RELEASE`` is written when the hand-off is collected. It names the commit of
+the checkout and whether that checkout had local changes. For each sign-off
+run it gives the verdict from the run's report and every GDS that the run
+judged, with the file of the hand-off that has the same SHA-256 sum. A run
+that did not judge the handed-off GDS says so, and a run that is missing is
+listed as not run. Check that all four runs passed and judged the GDS of this
+folder before you pass the hand-off on.
+
+Sign-off
+--------
+
+Release 1.0 is signed off when one ``make signoff`` run from a clean checkout
+gives ``SIGNOFF PASS`` in every configuration below and every own check
+passes (Sign-off, Running it).
+
+============================  ===============================================================
+Configuration                 What it judges
+============================  ===============================================================
+``fmt_slice``                 the frozen slice
+``alstonite_fmt``             the frozen top with the frozen slice in all four placements
+``fmt_slice_eco``             the ECO slice, with the slice's limits and its frozen parts held
+                              to the frozen slice
+``alstonite_fmt_eco``         the top with the ECO slice in all four placements
+own checks                    flat timing, SLVT share, IR sum, latency, four-state run, scan
+                              shift and floorplan, on the frozen and the ECO levels
+============================  ===============================================================
+
+Sign-off record
+~~~~~~~~~~~~~~~
+
+Fill this table from the release run and its ``RELEASE`` label.
+
+=====================  ======================================
+Item                   Result
+=====================  ======================================
+Release run            (not yet run)
+Commit                 (not yet run)
+``fmt_slice``          (not yet run)
+``alstonite_fmt``      (not yet run)
+``fmt_slice_eco``      (not yet run)
+``alstonite_fmt_eco``  (not yet run)
+Own checks             (not yet run)
+=====================  ======================================

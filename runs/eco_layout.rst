@@ -1,0 +1,98 @@
+Layout of the planned change
+============================
+
+The planned change is laid onto the frozen routed slice of the third clean run
+(d3acd1c). This record follows it from the first trial to the routed ECO slice.
+Every figure is at SS with OCV unless it says otherwise.
+
+First trial
+-----------
+
+The first trial ran on the slice of the run at 4665925, whose slice stages equal
+those of the third clean run up to the SLVT stage. ``make eco-synth eco-diff
+eco-netlist eco-equiv`` transplanted the change (2,974 cells added, 359 removed,
+450 packer cones rewired by moving their loads) and proved it equal to the ECO
+synthesis. The new cells were legalized into the ECO area and the free sites
+beside it (1,042 inside, the rest up to 23.9 um away), hung on the nearest
+clock leaves, stitched into chains 7 to 9 and repaired with every frozen net
+held. Only the change's nets were then routed, around the frozen wires.
+
+=================================  =========================================
+Stage                              Result
+=================================  =========================================
+placement, setup                   -122.1 ps (type bit, 8 buffers, lookup)
+placement, hold                    -12.5 ps
+new registers' clock               218 to 378 ps, packer 281 to 322 ps
+global route                       overflow 8,359 over the packer
+first detailed pass                815,686 markers, then a fault
+=================================  =========================================
+
+Causes and fixes
+----------------
+
+Clock. Synthesis leaves the new registers on the tree's upper nets, which
+loaded the tree and made every measured arrival about 125 ps late, so the
+nearest-leaf choice had no good reference. The script now takes the new sinks
+off the tree, measures the packer's mean arrival (294 ps), and hangs each new
+register on the leaf within 25 um whose arrival is nearest it. A clock gate
+counts its own and its buffer's delay (60 to 74 ps). The new registers then
+arrive at 272 to 340 ps against the packer's 281 to 318 ps.
+
+Frozen cells. The resizer upsized frozen cells in place, which overlapped
+their locked neighbours (DPL-0033). Holding every frozen cell stops the
+resizer from buffering in front of them (RSZ-3006), so repair keeps them free
+and the script gives each one that came out wider its old size back. Only
+flavour swaps, which keep the footprint, stay.
+
+Setup of the threshold stage. With the chains balanced and the clock fixed,
+repair on placement parasitics still left the stage at -136.3 ps. The path
+runs from a type bit of ``sel_cand`` through six buffers (145 ps), the lookup
+of ``MIN_PT``, the compare and the count into ``threshold_count``. The lookup
+now happens a cycle earlier, from the sorter's output into a register of its
+own, on the edge at which select registers the region (ER-6 in the design
+review). The threshold write delay becomes S + 1 edges, and the region
+latency stays 11. The change's bench, coverage and mutants at the slice
+level, and the latency test, pass on the new sources.
+
+=================================  ============  ============
+Placement, after repair            lookup in     lookup a
+                                   the stage     cycle earlier
+=================================  ============  ============
+worst setup                        -136.3 ps     +0.3 ps
+cells added by the transplant      2,974         3,169
+=================================  ============  ============
+
+Routing. Routing only the change's nets fails because the new cells' pins lie
+under frozen wires that the incremental router does not move. The whole
+slice's signal and clock wires are now taken off and routed again from the
+kept placement, with the M6 bands still blocked, and the result is written as
+the slice's global-route stage, so that the slice's own detailed-route, SLVT
+and finish stages follow.
+
+Placement for routing. The change has 400 um2 of cells, more than the ECO
+area, and its logic reads select and the sorter. Four placements were judged
+at global route. The new cells' wirelength decided it.
+
+=========================================  ========  ===========  ==============
+New cells placed                           In area   Net length   Global route
+=========================================  ========  ===========  ==============
+legalized into and beside the area         1,042     not taken    no convergence
+                                                                  in 50 rounds
+in 5.4 um bins up to 60% density           747       105 mm       overflow 3,659
+global placement from the area, 0.62,      72        not taken    not run
+timing-driven
+global placement, density 0.8              3         25 mm        no overflow
+=========================================  ========  ===========  ==============
+
+Legalized into the area, the bins over the area and the packer reached 85 to
+104% cell density. The timing-driven global placement kept the resizer's
+buffers and overlapped locked cells. Global placement at 0.8, with every frozen
+cell fixed, puts the new cells beside select and the sorter, 31 um from the
+ECO area at the median and 54 um at most, and legalizes them with one site of
+padding. Its global route has no overflow (26.3% of the resources, against
+23.0% for the frozen slice) and 254 mm of wire.
+
+Result
+------
+
+To be completed from the routed stages.
