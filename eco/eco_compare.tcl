@@ -68,8 +68,23 @@ foreach bterm [$frozen_block getBTerms] {
 if {[llength [$frozen_block getBTerms]] != [llength [$block getBTerms]]} {
   set pins CHANGED
 }
-set obstructions [llength [$block getObstructions]]
+# Find each frozen obstruction (the M6 bands) unchanged in the ECO's database
+proc obstruction_key {obstruction} {
+  set box [$obstruction getBBox]
+  return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set ecos {}
+foreach obstruction [$block getObstructions] {
+  dict set ecos [obstruction_key $obstruction] 1
+}
 set frozen_obstructions [llength [$frozen_block getObstructions]]
+set obstructions 0
+foreach obstruction [$frozen_block getObstructions] {
+  if {[dict exists $ecos [obstruction_key $obstruction]]} {
+    incr obstructions
+  }
+}
+set added_obstructions [expr {[llength [$block getObstructions]] - $obstructions}]
 
 set lines [list \
   "frozen database      $::env(ECO_FROZEN_DB)" \
@@ -79,7 +94,8 @@ set lines [list \
   "cells moved          $moved" \
   "outline              $outline" \
   "pins                 $pins" \
-  "M6 band obstructions $obstructions kept, $frozen_obstructions in the frozen database"]
+  "M6 band obstructions $obstructions kept, $frozen_obstructions in the frozen database" \
+  "edge obstructions    $added_obstructions added"]
 # List the removed cells for the sign-off configuration's frozen exceptions
 set file [open $::env(FINAL_DIR)/eco_removed.txt w]
 puts $file [join [lsort $removed_names] "\n"]

@@ -608,8 +608,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Share the new scan flops in equal parts among all the chains, so that they stay balanced
-# Each flop, nearest first, goes to the nearest chain that still has room. In the first trial the
-# flops went to the three chains that pass within 10 um, which left those 81 flops longer.
+# Each flop, nearest first, goes to the nearest chain that still has room, and the chains end at
+# most one flop apart. In the first trial the flops went to the three chains that pass within
+# 10 um, which left those 81 flops longer.
 set open_flops {}
 foreach inst $new_cells {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
@@ -631,7 +632,8 @@ foreach inst $open_flops {
   }
   dict set nearest_chains $inst [lsort -real -index 0 $spans]
 }
-set quota [expr {int(ceil([llength $open_flops] / double($chain_count)))}]
+set quota [expr {[llength $open_flops] / $chain_count}]
+set extra [expr {[llength $open_flops] % $chain_count}]
 set joining {}
 set order [lsort -real -index 0 [lmap inst $open_flops {list [lindex [dict get $nearest_chains $inst] 0 0] $inst}]]
 foreach entry $order {
@@ -639,13 +641,16 @@ foreach entry $order {
   foreach candidate [dict get $nearest_chains $inst] {
     set chain [lindex $candidate 1]
     set taken [expr {[dict exists $joining $chain] ? [llength [dict get $joining $chain]] : 0}]
-    if {$taken < $quota} {
+    if {$taken < $quota || ($taken == $quota && $extra > 0)} {
+      if {$taken == $quota} {
+        incr extra -1
+      }
       dict lappend joining $chain $inst
       break
     }
   }
 }
-step "scan: [llength $open_flops] new scan flops to stitch, up to $quota in each of $chain_count chains"
+step "scan: [llength $open_flops] new scan flops to stitch, $quota or one more in each of $chain_count chains"
 
 # Insert each chain's new flops as one run, snaking through the rows as the stitcher does, after
 # the frozen flop nearest the run's first flop. The run takes over that flop's link, hold buffers

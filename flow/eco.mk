@@ -74,7 +74,7 @@ eco-equiv: eco-netlist
 
 # Place, clock, stitch and repair the change on the frozen layout, every frozen cell locked, then
 # route the whole slice again from that placement and finish it with the slice's own stages
-.PHONY: eco-layout eco-grt eco-route eco-setup eco-final eco-compare eco-final-equiv eco-views
+.PHONY: eco-layout eco-grt eco-route eco-setup eco-unbound eco-final eco-compare eco-final-equiv eco-views
 
 # Run an ECO stage: name, script, input database, further settings
 eco_stage = $(STAGE) $(ECO_RESULTS)/$(1).stamp \
@@ -85,8 +85,11 @@ eco_stage = $(STAGE) $(ECO_RESULTS)/$(1).stamp \
 eco-layout: eco-netlist
 	@$(call eco_stage,eco_layout,$(FMT_ROOT)/eco/eco_layout.tcl,eco_netlist.odb)
 
-eco-grt: eco-layout
-	@$(call eco_stage,5_1_grt,$(FMT_ROOT)/eco/eco_grt.tcl,eco_layout.odb)
+# The frozen slice's abstract bounds the rerouted wires.
+ECO_FROZEN_LEF ?= $(SLICE_VIEWS)/fmt_slice.lef
+
+eco-grt: eco-layout slice-final-views
+	@$(call eco_stage,5_1_grt,$(FMT_ROOT)/eco/eco_grt.tcl,eco_layout.odb $(ECO_FROZEN_LEF),ECO_FROZEN_LEF=$(ECO_FROZEN_LEF))
 
 eco-route: eco-grt
 	@$(call eco_stage,5_2_route,$(FLOW_DIR)/fmt_slice/route.tcl,5_1_grt.odb)
@@ -98,8 +101,11 @@ eco-setup: eco-route
 ECO_FINAL = $(ECO_WORK)/final
 ECO_VIEWS = $(ECO_WORK)/views
 
-eco-final: eco-setup
-	@$(call eco_stage,6_final,$(FLOW_DIR)/finish.tcl,5_3_setup.odb,ROUTED_STAGE=5_3_setup)
+eco-unbound: eco-setup
+	@$(call eco_stage,5_4_unbound,$(FMT_ROOT)/eco/eco_unbound.tcl,5_3_setup.odb)
+
+eco-final: eco-unbound
+	@$(call eco_stage,6_final,$(FLOW_DIR)/finish.tcl,5_4_unbound.odb,ROUTED_STAGE=5_4_unbound)
 	@$(STAGE) $(ECO_FINAL)/6_final_gds.stamp $(ECO_FINAL)/6_final.def -- \
 	  $(ORFS) DESIGN_CONFIG=$(ECO_CONFIG) RESULTS_DIR=$(ECO_FINAL) do-gds
 
@@ -120,3 +126,9 @@ eco-final-equiv: eco-final
 # Views of the ECO slice, written as the frozen slice's are
 eco-views: eco-final
 	@$(MAKE) --no-print-directory slice-views-of VIEWS_CONFIG=$(ECO_CONFIG) VIEWS_FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS)
+
+# Layout picture of the routed ECO slice
+.PHONY: eco-routed-picture
+eco-routed-picture: eco-final
+	klayout -zz -rd gds=$(ECO_FINAL)/6_final.gds \
+	  -rd png=$(FMT_ROOT)/runs/fmt_slice_eco_routed.png -rd width=400 -rd height=480 -r $(FLOW_DIR)/routed_picture.py

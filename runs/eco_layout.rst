@@ -92,7 +92,43 @@ ECO area at the median and 54 um at most, and legalizes them with one site of
 padding. Its global route has no overflow (26.3% of the resources, against
 23.0% for the frozen slice) and 254 mm of wire.
 
+Sign-off of the first routed change
+-----------------------------------
+
+The first routed change (working build, before the fixes below) ended in
+SIGNOFF FAIL with three checks out. Every other check passed, setup at
++14.3 ps and hold at +5.8 ps (FF).
+
+==========================  ================================================  ==========================================
+Check                       Sign-off line                                     Fix
+==========================  ================================================  ==========================================
+frozen                      placement: 359 changes, ``_35690_`` (removed)     the removed gates are listed as exceptions,
+                            and 354 more                                      written by ``eco/frozen_except.py``
+clocks                      slew/func/TT 211.58 ps (at most 60),              a clock gate's registers are split into
+                            ``u_threshold.rank_min[36]``, 120 pins over       groups no larger than the tree's largest
+                                                                              leaf, each with its own buffer
+electrical                  slew/func/SS 23 pins over, ``eco_41000/A``        the change's nets are repaired with a
+                            0.3254 ns (at most 0.32)                          10% slew margin
+==========================  ================================================  ==========================================
+
+With those fixes (second routed change) the slice signed off. The floorplan
+check then found the chains at 608 to 614 flops, outside its rule of one flop,
+because the quota rounded up. The flops are now shared so that the chains end
+at 613 and 614 flops.
+
+The top's sign-off on that slice failed only in ``macros``: "lef/fmt_slice: 11
+differences from the LEF that the layout was made with". Rerouted, one clock
+net (``clknet_leaf_5_clk``) ran on M4 and M5 at y = 124.284 um, 84 nm above
+the highest frozen shape, which the abstract's obstructions follow. The top's
+wires do not come within 100 nm of that edge, but the abstract must stay the
+one the top was made with. Global routing of the change now blocks every
+routing layer above the frozen abstract's edge (read from its LEF), and a
+stage after the SLVT swaps takes those obstructions off again, because the
+abstract is written from every shape of the database, obstructions included.
+Flat timing of the chip on the second routed change passed (setup +6.3 ps,
+hold +7.3 ps at FF).
+
 Result
 ------
 
-To be completed from the routed stages.
+RESULT_TEXT

@@ -227,4 +227,4 @@ abstract SRAM model and are estimates.
      - 8,359 (global route)
      - 815,686 router markers, then a fault
      - 12,989 die
-     - eco_layout_trial.rst
+     - eco_layout.rst
