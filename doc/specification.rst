@@ -622,8 +622,9 @@ as long and global routing overflowed (see the layout record of the change).
 The new registers hang on the slice's routed clock tree, which is not built
 again. Each new register and clock gate is hung on an existing leaf within
 25 um whose clock arrival is nearest the mean arrival of the packer's
-registers, a clock gate counting its own delay and that of its buffer. Each new
-clock gate drives its registers through a buffer of its own. Hold is repaired
+registers, a clock gate counting its own delay and that of its buffers. Each
+new clock gate drives its registers through buffers of its own, one for each
+group of at most as many registers as the tree's largest leaf. Hold is repaired
 again, with the same margin, on every net that the change touches, and flat
 hold at FF is checked after the change in all four placements. The slice's
 signal and clock wires are routed again from the kept placement, with the M6

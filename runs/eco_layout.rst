@@ -131,4 +131,59 @@ hold +7.3 ps at FF).
 Result
 ------
 
-RESULT_TEXT
+The third routed change (working build at the commit that records it, on the
+third clean run's frozen databases) signs off: ``signoff run
+signoff/fmt_slice_eco.toml`` ends in SIGNOFF PASS, 29 passed, and its abstract
+is byte for byte the frozen slice's.
+
+=====================================  =================  =================
+Figure                                 Frozen slice       With the change
+=====================================  =================  =================
+setup, SS                              +12.6 ps           +12.4 ps
+hold, FF                               +14.3 ps           +11.4 ps
+clock-pin slew, TT                     33.5 ps            39.6 ps
+cells at synthesis                     24,381             27,809
+cell area                              4,646 um2          5,082 um2
+power at TT, workload (estimate)       28.3 mW            28.8 mW
+IR drop (estimate)                     0.444%             0.444%
+cells added, removed, resized, moved   not applicable     3,734, 359, 79, 0
+router markers, antenna, DRC, LVS      0, 0, pass, pass   0, 0, pass, pass
+=====================================  =================  =================
+
+The 79 resized frozen cells are flavour swaps of the same footprint, most of
+them from the SLVT stage (98 cells swapped, new cells included). Global
+routing used 26.7% of the resources with no overflow and 255 mm of wire. The
+first detailed pass left 10,324 markers and the last none, with no antenna
+violation. The new registers' clocks arrive between 283 and 405 ps on
+placement parasitics, against the packer's 281 to 318 ps, because each of the
+lookup gate's 16 groups has its own buffer and the earliest leaf within
+25 um could not make up that delay. Of the 3,734 new cells, 3 lie in the ECO
+area and the rest up to 54 um from it (median 31 um). The chains hold 613 and
+614 flops. The slice's own scan shift and floorplan checks pass on the result.
+
+The top with the ECO slice in all four placements (``make eco-top-final``,
+the frozen top's own layout with the ECO slice's GDS merged in) ends in
+SIGNOFF PASS, 30 passed: setup +68.8 ps, hold +7.6 ps (FF), DRC and LVS pass,
+IR drop 1.089% (VDD), power 133.8 mW (estimate), and its frozen table (ports,
+pins, pin order, outline, placement, netlist, clock tree, base layers and
+every metal) passes. The own checks with the change all pass.
+
+=====================  =====================================================
+Own check              Result with the change
+=====================  =====================================================
+flat timing            setup +8.2 ps (func, SS), hold +7.6 ps (FF)
+views against flat     25 of 256 entries differ by more than 5 ps, at most
+                       14.2 ps (``scan_out`` hold at SS, u_slice0, the view
+                       reading worse)
+IR sum                 1.533% VDD, 1.297% VSS (2% per rail)
+SLVT share             slice 6.7%, spine 3.1%, chip 6.2%
+latency                region 11, input 4
+four-state reset       pass
+scan shift             slice 10 chains, top 46 chains through four ECO slices
+floorplan              slice (added utilization 4.9% against 3.5 + 4%,
+                       chains 613 and 614), top: pass
+=====================  =====================================================
+
+Not run on the change: a clean ``make signoff`` from a fresh clone, so release
+1.0 is not recorded, ``signoff run --release``, and the hand-off on the
+change's layouts.

@@ -228,3 +228,73 @@ abstract SRAM model and are estimates.
      - 815,686 router markers, then a fault
      - 12,989 die
      - eco_layout.rst
+   * - ECO, bins near the ECO area (working build)
+     - fmt_slice
+     - global route, repair
+     - -194.0 (global route)
+     - not recorded
+     - -43.9 (global route)
+     - 1,464 (M4 to M6 derated 0.1)
+     - not run
+     - 12,989 die
+     - eco_layout.rst
+   * - ECO, first routed change (working build)
+     - fmt_slice
+     - routed, GDS, full sign-off (FAIL: frozen, clocks, electrical)
+     - +14.3
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 12,989 die
+     - eco_layout.rst
+   * - ECO, second routed change (working build)
+     - fmt_slice and alstonite_fmt
+     - full sign-off (slice PASS, top FAIL: macros)
+     - slice +12.3, top +68.8
+     - 0
+     - slice +7.3, top +7.6 (FF)
+     - 0
+     - 0
+     - 12,989 and 72,772 die
+     - eco_layout.rst
+   * - ECO, second routed change, flat timing
+     - both
+     - flat timing
+     - +6.3
+     - 0
+     - +7.3 (FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - eco_layout.rst
+   * - ECO, third routed change (working build)
+     - fmt_slice
+     - routed, GDS, full sign-off (PASS)
+     - +12.4
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 12,989 die
+     - eco_layout.rst
+   * - ECO, third routed change, top (working build)
+     - alstonite_fmt
+     - full sign-off with the ECO slice (PASS)
+     - +68.8
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 72,772 die
+     - eco_layout.rst
+   * - ECO, third routed change, flat timing
+     - both
+     - flat timing
+     - +8.2
+     - 0
+     - +7.6 (FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - eco_layout.rst

@@ -22,7 +22,7 @@ alstonite_fmt_eco,excepted_endpoints,46
 alstonite_fmt_eco,exceptions,3
 alstonite_fmt_eco,hold_slack_ns,0.007586
 alstonite_fmt_eco,period_ns,0.998
-alstonite_fmt_eco,power_mw,133.827
+alstonite_fmt_eco,power_mw,133.824
 alstonite_fmt_eco,setup_slack_ns,0.068817
 alstonite_fmt_eco,synth_cells,20097
 alstonite_fmt_eco,timed_endpoints,21698
@@ -43,15 +43,15 @@ fmt_slice,timed_endpoints,24234
 fmt_slice,wire_length_um,170091
 fmt_slice_eco,bench_crossing_cycles,25
 fmt_slice_eco,bench_overflow_regions,0
-fmt_slice_eco,cell_area_um2,5083.23
+fmt_slice_eco,cell_area_um2,5081.99
 fmt_slice_eco,core_area_um2,12499.1
 fmt_slice_eco,die_area_um2,12989
 fmt_slice_eco,excepted_endpoints,0
 fmt_slice_eco,exceptions,2
-fmt_slice_eco,hold_slack_ns,0.007278
+fmt_slice_eco,hold_slack_ns,0.011401
 fmt_slice_eco,period_ns,0.998
-fmt_slice_eco,power_mw,28.8015
-fmt_slice_eco,setup_slack_ns,0.012277
+fmt_slice_eco,power_mw,28.801
+fmt_slice_eco,setup_slack_ns,0.012402
 fmt_slice_eco,synth_cells,27809
 fmt_slice_eco,timed_endpoints,25638
-fmt_slice_eco,wire_length_um,195854
+fmt_slice_eco,wire_length_um,195692

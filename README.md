@@ -25,39 +25,43 @@ and flat timing and every own check pass. Its databases are the start of the
 late change.
 
 The late change (a minimum pT for each candidate type) is laid onto the frozen
-routed slice by the scripts in `eco/` (`runs/eco_layout.rst`). Its sign-off
-figures below come from runs in the working build on the third clean run's
-frozen databases, at ECO_COMMIT, not yet from a clean `make signoff`, so
-release 1.0 is not recorded yet.
+routed slice by the scripts in `eco/` (`runs/eco_layout.rst`). Both levels with
+the change end in SIGNOFF PASS (`fmt_slice_eco` 29 passed, `alstonite_fmt_eco`
+30 passed), and flat timing and every own check pass with the change. Those
+figures come from runs in the working build on the third clean run's frozen
+databases, with the scripts of the commit that records them, not from a clean
+`make signoff`. Release 1.0 therefore is not recorded yet.
 
 | Target | Limit | Frozen design | With the change | Run |
 |---|---|---|---|---|
 | Outline | slice 12,990 um2, top 72,772 um2 (goals) | 12,989 and 72,772 um2 | same | sign-off |
-| Setup at SS, 5% OCV, 30 ps | slack at least 0 | slice +12.6 ps, top +68.8 ps | ECO_SLICE_SETUP | sign-off |
-| Hold at SS and FF, 8 ps | slack at least 0 | slice +14.3 ps, top +7.6 ps (FF) | ECO_SLICE_HOLD | sign-off |
-| Setup and hold, both levels flat | slack at least 0 | setup +6.5 ps, hold +7.6 ps | ECO_FLAT | `tests/run_flat_timing.sh` |
-| DRC, LVS, router markers | none | 0, pass, 0 at both levels | ECO_DRC | sign-off |
-| Clock-pin slew at TT | at most 60 ps | slice 33.5 ps, top 25.6 ps | ECO_SLEW | sign-off |
-| Static IR drop | slice 0.5%, top 1.5%, 2% per rail | slice 0.444%, top 1.071%, sum 1.514% | ECO_IR | sign-off, `tests/check_ir_sum.py` |
+| Setup at SS, 5% OCV, 30 ps | slack at least 0 | slice +12.6 ps, top +68.8 ps | slice +12.4 ps, top +68.8 ps | sign-off |
+| Hold at SS and FF, 8 ps | slack at least 0 | slice +14.3 ps, top +7.6 ps (FF) | slice +11.4 ps, top +7.6 ps (FF) | sign-off |
+| Setup and hold, both levels flat | slack at least 0 | setup +6.5 ps, hold +7.6 ps | setup +8.2 ps, hold +7.6 ps | `tests/run_flat_timing.sh` |
+| DRC, LVS, router markers | none | 0, pass, 0 at both levels | 0, pass, 0 at both levels | sign-off |
+| Clock-pin slew at TT | at most 60 ps | slice 33.5 ps, top 25.6 ps | slice 39.6 ps, top 25.6 ps | sign-off |
+| Static IR drop | slice 0.5%, top 1.5%, 2% per rail | slice 0.444%, top 1.071%, sum 1.514% | slice 0.444%, top 1.089%, sum 1.533% | sign-off, `tests/check_ir_sum.py` |
 | Output rate (`bench_crossing_cycles`) | at most 25 | 25.00 | 25.00 | `signoff` bench, both levels |
 | Regions dropped in the workload | 0 | 0 | 0 | same |
 | Region latency | at most 16 cycles | 10 | 11 | `tests/run_latency.sh` |
 | Input latency | at most 4 cycles | 4 | 4 | same |
 | Slice cells at synthesis | 54,000 (planned 27,000) | 24,381 (N = 8) | 27,809 | slice sign-off |
 | Spine cells at synthesis | 26,000 (planned 13,000, now about 20,100) | 20,097 | same | top sign-off |
-| SLVT share | at most 32% | slice 6.4%, spine 3.1%, chip 5.9% | ECO_VT | `tests/check_vt.tcl` |
+| SLVT share | at most 32% | slice 6.4%, spine 3.1%, chip 5.9% | slice 6.7%, spine 3.1%, chip 6.2% | `tests/check_vt.tcl` |
 | Coverage | 90% lines and branches | slice 100/100, top 99.7/99.5 | slice 100/100, top 99.7/99.5 | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 29 and 20 | slice 30 and 20, top 30 and 20 | `signoff` mutants |
-| Power at TT, workload | none | slice 28.3 mW, top 131.9 mW | ECO_POWER | `signoff` power |
-| Change on the frozen slice | no frozen cell moved | not applicable | ECO_FROZEN | `signoff` frozen, `make eco-compare` |
+| Power at TT, workload | none | slice 28.3 mW, top 131.9 mW | slice 28.8 mW, top 133.8 mW | `signoff` power |
+| Change on the frozen slice | no frozen cell moved | not applicable | 0 moved, 3,734 added, 359 removed, abstract unchanged | `signoff` frozen, `make eco-compare` |
 
 Figures that pass through a bank rest on the kit's abstract SRAM model and are
 estimates, and so is the power that the IR drop rests on (2.5 mW a bank).
 
 ## Known weaknesses
 
-ECO_WEAKNESSES
-- The slice's timing views agree with flat timing at every port group within 8.6 ps, not 5 ps: `ev_` hold at SS reads up to 8.6 ps easier in the views, `cfg_` up to 5.8 ps (`runs/closure_signoff.rst`). The views are measured on the flow's extraction, flat timing on the sign-off command's.
+- Release 1.0 waits for a clean `make signoff` at one commit with all four configurations, `signoff run --release` for each and a `make handoff` on the change's layouts. The hand-off recipes have run only on copies of the frozen layouts.
+- The change's cells do not lie in the ECO area. It has 400 um2 of cells against the area's 319 um2, so they are placed beside select and the sorter, up to 54 um from the area (`runs/eco_layout.rst`). Every signal and clock wire of the slice is routed again from the kept placement, inside the frozen abstract.
+- The change's registers are clocked at 283 to 405 ps against the packer's 281 to 318 ps (placement estimate), because the lookup gate's 16 register groups each have a buffer of their own.
+- The slice's timing views do not agree with flat timing within 5 ps at every port group. On the frozen design 21 of 256 entries differ, by up to 8.6 ps (`runs/closure_signoff.rst`), with the change 25, by up to 14.2 ps (`scan_out` hold at SS, where the view reads worse). The views are measured on the flow's extraction, flat timing on the sign-off command's.
 - In `shift` the resolved hand-off constraints take their reference register from OpenSTA's stock handling of clock gates, which clocks only the ungated registers.
 - The top's IR drop holds only for the bump pattern of `flow/alstonite_fmt/bumps.py`.
 - A rebuild repeats the layout and timing exactly, but the slice's databases from global route on differ in bytes (pin-access numbering), and the SPEF and GDS carry timestamps (`runs/fmt_slice_repeatability.rst`).
