@@ -184,6 +184,19 @@ floorplan              slice (added utilization 4.9% against 3.5 + 4%,
                        chains 613 and 614), top: pass
 =====================  =====================================================
 
-Not run on the change: a clean ``make signoff`` from a fresh clone, so release
-1.0 is not recorded, ``signoff run --release``, and the hand-off on the
-change's layouts.
+Release bars and hand-off on the working build
+-----------------------------------------------
+
+``signoff run signoff/fmt_slice_eco.toml --release`` on the same layout ends in
+SIGNOFF PASS, 30 passed, its ``record`` comparing 16 figures with
+``runs/signoff.csv``. ``signoff run signoff/alstonite_fmt_eco.toml --release`` ends in SIGNOFF PASS,
+31 passed, its ``record`` also comparing 16 figures. ``make handoff`` then collected release 1.0 from
+these layouts. All twelve constraint sets of the change's layouts passed their
+check against the flow's constraints (worst difference 0.001 ps), the
+manifest verifies, and the label finds the GDS that each ECO sign-off run
+judged in the hand-off. On this working build the label's line on the own
+checks comes from the third clean run's summary (commit d3acd1c), because the
+change's own checks were run one by one and not by ``make signoff``.
+
+Not run on the change: a clean ``make signoff`` from a fresh clone at one
+commit, so release 1.0 is not recorded.

@@ -58,7 +58,7 @@ estimates, and so is the power that the IR drop rests on (2.5 mW a bank).
 
 ## Known weaknesses
 
-- Release 1.0 waits for a clean `make signoff` at one commit with all four configurations, `signoff run --release` for each and a `make handoff` on the change's layouts. The hand-off recipes have run only on copies of the frozen layouts.
+- Release 1.0 waits for a clean `make signoff` at one commit with all four configurations. On the working build, `signoff run --release` passes for `fmt_slice_eco` (30 passed) and `alstonite_fmt_eco` (31 passed), and `make handoff` collects the release from the change's layouts with all twelve constraint sets checked (`runs/eco_layout.rst`).
 - The change's cells do not lie in the ECO area. It has 400 um2 of cells against the area's 319 um2, so they are placed beside select and the sorter, up to 54 um from the area (`runs/eco_layout.rst`). Every signal and clock wire of the slice is routed again from the kept placement, inside the frozen abstract.
 - The change's registers are clocked at 283 to 405 ps against the packer's 281 to 318 ps (placement estimate), because the lookup gate's 16 register groups each have a buffer of their own.
 - The slice's timing views do not agree with flat timing within 5 ps at every port group. On the frozen design 21 of 256 entries differ, by up to 8.6 ps (`runs/closure_signoff.rst`), with the change 25, by up to 14.2 ps (`scan_out` hold at SS, where the view reads worse). The views are measured on the flow's extraction, flat timing on the sign-off command's.
