@@ -169,6 +169,35 @@ set failed [catch {
     }
   }
 
+  # Slew and capacitance limits of every pin. The top's sign-off times each slice as its view, and
+  # the slice's own sign-off drives its inputs with one buffer, so a slow edge from the top into a
+  # pin inside a slice is seen here only.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  set text [sta::redirect_string_end]
+  set electrical {}
+  foreach line [split $text \n] {
+    if {[string first VIOLATED $line] < 0} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} [string trim $line] -> pin limit value slack]} {
+      error "unparsed line of the limit report: $line"
+    }
+    lappend electrical [list $slack $pin $limit $value]
+  }
+  set electrical [lsort -real -index 0 $electrical]
+  if {[llength $electrical]} {
+    lassign [lindex $electrical 0] slack pin limit value
+    puts [format "electrical %-5s %s  %d pins over their slew or capacitance limit, worst %s %.1f against %.1f" \
+      $mode $corner [llength $electrical] $pin $value $limit]
+    foreach item $electrical {
+      puts "  over limit: [lindex $item 1] [lindex $item 3] against [lindex $item 2]"
+    }
+    lappend failures "[llength $electrical] pins over their slew or capacitance limit"
+  } else {
+    puts [format "electrical %-5s %s  no pin over its slew or capacitance limit" $mode $corner]
+  }
+
   # Paths across each slice boundary, in and out, leaving the clock pin out
   foreach slice $slices {
     set inputs [get_pins $slice/* -filter "direction==input"]

@@ -105,12 +105,13 @@ for session in $sessions; do
   status=$?
   name=${session#*:}
   log=$build/$name.log
-  grep "^flat\|^linked\|^unannotated\|^setup\|^hold\|^cross\|^FLAT" "$log"
+  grep "^flat\|^linked\|^unannotated\|^setup\|^hold\|^electrical\|^  over limit\|^cross\|^FLAT" "$log"
   figures=$(grep -c "^setup\|^hold" "$log")
+  limits=$(grep -c "^electrical" "$log")
   crossings=$(grep -c "^cross" "$log")
-  if [ $status -ne 0 ] || [ "$figures" -ne 2 ] || [ "$crossings" -ne 16 ] || ! grep -q "^FLAT PASS" "$log"; then
+  if [ $status -ne 0 ] || [ "$figures" -ne 2 ] || [ "$limits" -ne 1 ] || [ "$crossings" -ne 16 ] || ! grep -q "^FLAT PASS" "$log"; then
     grep -q "^FLAT FAIL" "$log" || tail -5 "$log"
-    echo "session $name failed (exit $status, $figures of 2 totals, $crossings of 16 crossings), see $log"
+    echo "session $name failed (exit $status, $figures of 2 totals, $limits of 1 limit reports, $crossings of 16 crossings), see $log"
     failed=1
   fi
 done

@@ -108,7 +108,7 @@ export FINAL_DIR = $(WORK_HOME)/final
 
 # Timing views
 # Boundary arcs are measured at these slews at clk and at the inputs (ps), and these output loads (fF).
-# The top drives the slice's pins at 20 to 170 ps.
+# The top drives the slice's pins at 20 to 170 ps, and each input's own slew limit lies near 310 ps.
 export VIEW_CLOCK_SLEWS = 5 40 100 200
-export VIEW_DATA_SLEWS = 5 40 100 200
+export VIEW_DATA_SLEWS = 5 40 100 200 300
 export VIEW_LOADS = 1.44 2.88 5.76 11.52 23.04 46.08 92.16

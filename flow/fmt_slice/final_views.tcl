@@ -39,6 +39,6 @@ if {$mode eq "func"} {
   set name fmt_slice_${mode}_$corner
 }
 write_timing_model -library_name $name -cell_name fmt_slice $views/$name.model.lib
-write_view_arcs $views/$name.arcs $::env(VIEW_CLOCK_SLEWS) $::env(VIEW_DATA_SLEWS) $::env(VIEW_LOADS)
+write_view_arcs $views/$name.arcs $::env(FINAL_DIR)/6_final.spef $::env(VIEW_CLOCK_SLEWS) $::env(VIEW_DATA_SLEWS) $::env(VIEW_LOADS)
 exec python3 $::env(FMT_FLOW)/fmt_slice/view_tables.py $views/$name.model.lib $views/$name.arcs $views/$name.lib >@ stdout
 puts "wrote $views/$name.lib from 6_final"
