@@ -35,6 +35,29 @@ constraints read without ``set_driving_cell``. This is needed because a view
 written with several corners loaded takes the slow corner's clock-to-output at
 the fast corner, which hides hold misses one level up.
 
+The slice's boundary arcs in its views are measured on the routed slice
+(``flow/fmt_slice/view_arcs.tcl``), not taken from ``write_timing_model``:
+
+- setup and hold of each input, as tables over the slew at ``clk`` and at the
+  pin (5 to 300 ps), with the constraints' derates;
+- each output's clock-to-output delay and its slew at the pin, as tables over
+  the slew at ``clk`` and the load outside the slice (1.44 to 92.16 fF),
+  without derates. Each load is set before the parasitics are read, since
+  OpenSTA times a load set later as if it were unchanged. An output pin has no
+  capacitance of its own in the view, because the tables already hold the
+  slice's wire behind the pin;
+- each input's capacitance as a range, the least and the most of its wire and
+  pins, for the early and the late analysis;
+- each input's ``max_transition``, the slowest edge at the pin that keeps
+  every pin on its net inside that pin's own limit (305 to 315 ps at SS).
+  Drive the slice's pins within it: the top's flow repairs to it, and a top
+  that ignores it can break the limit of a cell inside the slice, which a
+  timing run on the views cannot see.
+
+The top's constraints give the slice views' delay arcs an early derate of
+0.89 in place of 0.95, because a view holds one clock-to-output arc for both
+analyses, with the late delay.
+
 Constraints
 ~~~~~~~~~~~
 

@@ -112,16 +112,17 @@ own checks                    flat timing, SLVT share, IR sum, latency, four-sta
 Sign-off record
 ~~~~~~~~~~~~~~~
 
-Fill this table from the release run and its ``RELEASE`` label.
+From the release run and its ``RELEASE`` label (release record).
 
-=====================  ======================================
+=====================  ==========================================================
 Item                   Result
-=====================  ======================================
-Release run            (not yet run)
-Commit                 (not yet run)
-``fmt_slice``          (not yet run)
-``alstonite_fmt``      (not yet run)
-``fmt_slice_eco``      (not yet run)
-``alstonite_fmt_eco``  (not yet run)
-Own checks             (not yet run)
-=====================  ======================================
+=====================  ==========================================================
+Release run            fourth clean ``make signoff``, with every sign-off run a
+                       release run, then ``make handoff``, in a fresh clone
+Commit                 0d09817
+``fmt_slice``          SIGNOFF PASS, 29 passed
+``alstonite_fmt``      SIGNOFF PASS, 30 passed
+``fmt_slice_eco``      SIGNOFF PASS, 30 passed
+``alstonite_fmt_eco``  SIGNOFF PASS, 31 passed
+Own checks             all pass at both levels, frozen and with the ECO
+=====================  ==========================================================

@@ -48,7 +48,8 @@ Item           Command                                                       Pas
 =============  ============================================================  ============================
 flat_timing    ``sh tests/run_flat_timing.sh``                               setup and hold slack are not
                                                                              negative in either mode at
-                                                                             SS and FF
+                                                                             SS and FF, and no pin is over
+                                                                             its slew or capacitance limit
 vt             ``openroad -exit tests/check_vt.tcl``                         SLVT is at most 32% of the
                                                                              logic cells of each level
                                                                              and of the chip
@@ -100,7 +101,11 @@ passes no clock edge through a clock gate whose test enable is held at 1
 (``flow/shift_case.tcl``).
 
 For each session, the script prints the worst setup and hold slack, the total
-negative slack and the number of failing endpoints. For each slice it prints
+negative slack and the number of failing endpoints, and every pin over its
+slew or capacitance limit (``report_check_types``), which fails the check.
+Neither sign-off run sees such a pin where the top drives a slice: the
+slice's run drives its inputs with one buffer, and the top's stops at the
+view's pin. For each slice it prints
 the worst setup and hold path that enters and that leaves it, and the worst
 path of each port group. The full paths are written to
 ``build/checks/flat_timing/reports/``.

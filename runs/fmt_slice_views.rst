@@ -136,11 +136,132 @@ the clock gates' test enables, within 5.2 ps. Of 256 entries, 10 differ by
 more than 5 ps: ``cfg_`` at SS (5.2 to 5.7 ps, in both modes), and three
 shift-mode setup entries of about 9.4 ns slack.
 
+Second trace
+------------
+
+On the third clean run's layouts (d3acd1c), 21 of 256 entries still differed
+by more than 5 ps, by up to 8.6 ps, and on the change's layouts 25, by up to
+14.2 ps (``scan_out`` hold at SS in ``u_slice0``, the view reading worse). The
+worst paths of each such entry were reported in both kinds of run, and the
+slice was timed alone on the same netlist and parasitics (scratch sessions in
+``sta``, not committed). Four causes were found, all in how the view was
+written; the parasitics were not one of them, since the flow's ``6_final.spef``
+and the sign-off command's per-corner files hold the same capacitance and
+resistance on every one of the 33,748 nets.
+
+**Loads set after the parasitics.** ``view_arcs.tcl`` set each output load
+after ``read_spef``, which OpenSTA times as if the load were unchanged.
+``scan_out[8]`` is driven through 17.8 fF of wire inside the slice. Timed alone
+at SS with a 100 ps clock edge::
+
+    load 23.04 fF set before read_spef    late 467.9 ps   slew 181.4 ps (rise)
+    load 1.44 fF, then 23.04 fF after     late 419.1 ps   slew  31.3 ps (rise)
+    the same, with the SPEF read again    late 467.9 ps   slew 181.4 ps (rise)
+
+The view's clock-to-output tables were therefore right only near the 4 fF
+that the constraints set before the parasitics were read.
+
+**Output slew.** The outputs' transition tables were ``write_timing_model``'s
+own, indexed by loads of 11.5 to 737 fF and not measured at the pin. The top
+read 26.3 ps at ``u_slice0/scan_out[8]`` and 37.4 ps at the next buffer, where
+flat timing reads 117.4 ps there; that buffer then took 42.0 ps in place of
+55.4 ps.
+
+**Pin capacitance.** An output pin carried the slice's wire behind it as its
+capacitance (17.79 fF on ``scan_out[8]``), which the top added to the load it
+looked the table up with, although the measured table already holds that
+wire: the top looked ``scan_out[8]`` up at 25.0 fF for 7.2 fF outside. An
+input pin carried one capacitance, the most that the cells' ranges give
+(2.19 fF on ``cfg_addr[3]``), where the early analysis takes the least
+(1.90 fF): the top's driver of ``cfg_addr[3]`` read 50.4 ps on the view and
+47.9 ps flat, 2.5 of the 5.8 ps by which the view read ``cfg_`` hold easier.
+
+**Slew beyond the table.** The data slews of the input tables ended at
+200 ps, and the top drove ``scan_in[3]`` of ``u_slice2`` at 346.5 ps, so the
+setup table was extrapolated (7.0 ps off in ``shift`` at SS).
+
+Slew limits
+-----------
+
+Flat timing did not check slew or capacitance limits, and the top's sign-off
+reads each slice as its view, which carried no slew limit on its inputs. With
+the check added to flat timing, the third clean run's layouts and the change's
+layouts fail it at SS and FF (``tests/run_flat_timing.sh`` on the working
+build, the change's layouts)::
+
+    electrical func  SS  3 pins over their slew or capacitance limit, worst u_slice2/hold2792/A 449.6 against 320.0
+      over limit: u_slice2/hold2792/A 449.6 against 320.0
+      over limit: u_slice2/hold7732/A 384.5 against 320.0
+      over limit: u_slice3/hold7732/A 323.0 against 320.0
+    electrical func  FF  1 pins over their slew or capacitance limit, worst u_slice2/hold2792/A 345.3 against 320.0
+
+These are the nets of ``scan_in[0]`` and ``scan_in[3]`` of the north slices,
+driven from the top's scan input buffers over long wires. Neither level's
+sign-off could see them: the slice's own run drives its inputs with one
+BUFx4, and the top's run stops at the view's pin.
+
+Fix
+---
+
+``flow/fmt_slice/view_arcs.tcl`` and ``flow/fmt_slice/view_tables.py`` now:
+
+- set each output load and read the parasitics again before measuring it;
+- measure each output's slew at the pin and write it as the transition
+  tables, over the same clock slews and loads as the delays;
+- give output pins no capacitance of their own, and each input the least and
+  the most capacitance of its net (``rise_capacitance_range`` and
+  ``fall_capacitance_range``);
+- give each input a ``max_transition``: the edge at every input rises in 5 ps
+  steps until a pin on its net goes over its own limit, and the last edge
+  that passed is the limit (305 ps on ``clk``, 310 to 315 ps elsewhere, at SS
+  and FF);
+- measure the input checks at data slews up to 300 ps.
+
+Flat timing fails on any pin over its slew or capacitance limit and prints
+each one. The top's flow repairs to the views' slew limits in its tree and
+routing stages (``repair_design``). On the third clean run's top at the tree
+stage, with the new views and placement parasitics, a scratch run of that
+repair found 21 nets over their limit, 14 of them at slice pins (up to
+416.6 ps at ``u_slice2/scan_in[0]`` against 310 ps), and inserted 43 buffers;
+``u_slice2/scan_in[0]`` then read 50.1 ps. The fourth clean run rebuilt the top
+with them (release record).
+
+Largest difference (view less flat, ps) over the four placements after the
+fix, with views written by the fixed scripts on the same layouts (the third
+clean run's, and the change's from the working build), in ``func`` and for
+hold in ``shift`` at FF:
+
+=========  ===================  ===================  ===================
+Group      SS setup             SS hold              FF hold
+=========  ===================  ===================  ===================
+in\_       -1.7 / -2.4          +0.8 / +0.8          +1.0 / +1.0
+cfg\_      +1.5 / +1.1          +0.9 / +0.9          -0.6 / -0.6
+rst_n      +1.1 / +0.3          -1.0 / -0.7          +0.2 / -0.2
+ev_ready   -0.3 / -0.2          +0.3 / +0.3          +0.1 / -0.1
+ev\_       -0.2 / -0.2          +0.7 / +0.6          -2.4 / -2.4
+scan_in    cut in func          +1.3 / +1.2          +1.2 / +1.2
+scan_out   +1.1 / +1.2          -2.4 / -2.7          -4.9 / -4.9
+=========  ===================  ===================  ===================
+
+Each cell gives the frozen layouts, then the change's. Of 256 entries (24 with
+no timed path in either run), none differs by more than 5 ps on either set of
+layouts, against 21 and 25 before; the largest is ``scan_out`` hold at FF in
+``u_slice0``, where the view reads 4.9 ps worse.
+
+In the fourth clean run (0d09817, release record), which rebuilt the top with
+the views' slew limits, no pin is over its slew or capacitance limit in flat
+timing, at either corner or in either mode, and no entry differs by more than
+5 ps: the largest is 2.7 ps on the frozen design (``scan_out`` hold at FF in
+``u_slice1``) and 2.6 ps with the change (the same group in ``u_slice0``).
+
 Open
 ----
 
-- ``cfg_`` reads 5.2 to 5.7 ps easier in the view at SS, in setup and hold
-  alike. Not traced further; the view lumps the slice's inside wire of each
-  pin into one pin capacitance for the top's driver, and is measured on the
-  flow's extraction where flat timing reads the sign-off's.
-- The figures of the third clean run are in the make signoff record.
+- One clock-to-output arc serves the early and the late analysis, with a
+  fixed early derate of 0.89 in the top's constraints. The early table is
+  measured and written, but OpenSTA keeps one arc a pin pair, so the
+  ``scan_out`` hold difference at FF (2.7 ps in the release run) rests on
+  that derate.
+- The view cannot show how the top's wire at an input shields the slice's
+  wire behind the pin; at the slews the top now drives, this stays within the
+  figures above.

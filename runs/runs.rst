@@ -298,3 +298,43 @@ abstract SRAM model and are estimates.
      - not applicable
      - not applicable
      - eco_layout.rst
+   * - views fix, scratch repair of the third clean run's top (working build)
+     - alstonite_fmt
+     - tree stage, repair_design only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 43 buffers in 21 nets
+     - fmt_slice_views.rst
+   * - fourth clean run (release 1.0, 0d09817)
+     - fmt_slice and alstonite_fmt
+     - full sign-off, release (PASS, PASS)
+     - slice +12.6, top +66.6
+     - 0
+     - slice +14.3, top +8.4 (FF)
+     - 0
+     - 0
+     - 12,989 and 72,772 die
+     - release_signoff.rst
+   * - fourth clean run, the change (release 1.0, 0d09817)
+     - fmt_slice_eco and alstonite_fmt_eco
+     - full sign-off, release (PASS, PASS)
+     - slice +12.4, top +67.7
+     - 0
+     - slice +11.4, top +8.4 (FF)
+     - 0
+     - 0
+     - 12,989 and 72,772 die
+     - release_signoff.rst
+   * - fourth clean run, flat timing (frozen, change)
+     - both
+     - flat timing
+     - +6.5, +8.2
+     - 0
+     - +8.4, +8.4 (FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - release_signoff.rst

@@ -17,27 +17,26 @@ the spine in the top level (`alstonite_fmt`).
 
 ## Status
 
-RTL freeze is declared and both outlines are fixed: the slice at 103.68 x
-125.28 um, the top at 274.752 x 264.864 um, both goals in the locked limits.
-The third clean `make signoff` run (commit d3acd1c, `runs/closure_signoff.rst`)
-rebuilt the frozen design from a fresh clone. Both levels end in SIGNOFF PASS,
-and flat timing and every own check pass. Its databases are the start of the
-late change.
+Release 1.0 is signed off. The fourth clean `make signoff` run (commit
+0d09817, `runs/release_signoff.rst`) rebuilt the frozen design and the design
+with the late change (a minimum pT for each candidate type) from a fresh
+clone, with every sign-off run a release run (`signoff run --release`): SIGNOFF
+PASS for `fmt_slice` (29 passed), `alstonite_fmt` (30), `fmt_slice_eco` (30)
+and `alstonite_fmt_eco` (31), and flat timing and every own check pass at both
+levels. `make handoff` in the same clone collected the release. The change is
+laid onto the frozen routed slice by the scripts in `eco/`
+(`runs/eco_layout.rst`). Both outlines are fixed: the slice at 103.68 x 125.28
+um, the top at 274.752 x 264.864 um, both goals in the locked limits.
 
-The late change (a minimum pT for each candidate type) is laid onto the frozen
-routed slice by the scripts in `eco/` (`runs/eco_layout.rst`). Both levels with
-the change end in SIGNOFF PASS (`fmt_slice_eco` 29 passed, `alstonite_fmt_eco`
-30 passed), and flat timing and every own check pass with the change. Those
-figures come from runs in the working build on the third clean run's frozen
-databases, with the scripts of the commit that records them, not from a clean
-`make signoff`. Release 1.0 therefore is not recorded yet.
+All figures below come from that run.
 
 | Target | Limit | Frozen design | With the change | Run |
 |---|---|---|---|---|
 | Outline | slice 12,990 um2, top 72,772 um2 (goals) | 12,989 and 72,772 um2 | same | sign-off |
-| Setup at SS, 5% OCV, 30 ps | slack at least 0 | slice +12.6 ps, top +68.8 ps | slice +12.4 ps, top +68.8 ps | sign-off |
-| Hold at SS and FF, 8 ps | slack at least 0 | slice +14.3 ps, top +7.6 ps (FF) | slice +11.4 ps, top +7.6 ps (FF) | sign-off |
-| Setup and hold, both levels flat | slack at least 0 | setup +6.5 ps, hold +7.6 ps | setup +8.2 ps, hold +7.6 ps | `tests/run_flat_timing.sh` |
+| Setup at SS, 5% OCV, 30 ps | slack at least 0 | slice +12.6 ps, top +66.6 ps | slice +12.4 ps, top +67.7 ps | sign-off |
+| Hold at SS and FF, 8 ps | slack at least 0 | slice +14.3 ps, top +8.4 ps (FF) | slice +11.4 ps, top +8.4 ps (FF) | sign-off |
+| Setup and hold, both levels flat | slack at least 0, no pin over its slew or capacitance limit | setup +6.5 ps, hold +8.4 ps, no pin over | setup +8.2 ps, hold +8.4 ps, no pin over | `tests/run_flat_timing.sh` |
+| Slice views against flat timing | every port group within 5 ps | 0 of 256 over, largest 2.7 ps | 0 of 256 over, largest 2.6 ps | same |
 | DRC, LVS, router markers | none | 0, pass, 0 at both levels | 0, pass, 0 at both levels | sign-off |
 | Clock-pin slew at TT | at most 60 ps | slice 33.5 ps, top 25.6 ps | slice 39.6 ps, top 25.6 ps | sign-off |
 | Static IR drop | slice 0.5%, top 1.5%, 2% per rail | slice 0.444%, top 1.071%, sum 1.514% | slice 0.444%, top 1.089%, sum 1.533% | sign-off, `tests/check_ir_sum.py` |
@@ -58,10 +57,11 @@ estimates, and so is the power that the IR drop rests on (2.5 mW a bank).
 
 ## Known weaknesses
 
-- Release 1.0 waits for a clean `make signoff` at one commit with all four configurations. On the working build, `signoff run --release` passes for `fmt_slice_eco` (30 passed) and `alstonite_fmt_eco` (31 passed), and `make handoff` collects the release from the change's layouts with all twelve constraint sets checked (`runs/eco_layout.rst`).
 - The change's cells do not lie in the ECO area. It has 400 um2 of cells against the area's 319 um2, so they are placed beside select and the sorter, up to 54 um from the area (`runs/eco_layout.rst`). Every signal and clock wire of the slice is routed again from the kept placement, inside the frozen abstract.
 - The change's registers are clocked at 283 to 405 ps against the packer's 281 to 318 ps (placement estimate), because the lookup gate's 16 register groups each have a buffer of their own.
-- The slice's timing views do not agree with flat timing within 5 ps at every port group. On the frozen design 21 of 256 entries differ, by up to 8.6 ps (`runs/closure_signoff.rst`), with the change 25, by up to 14.2 ps (`scan_out` hold at SS, where the view reads worse). The views are measured on the flow's extraction, flat timing on the sign-off command's.
+- The slice with the change keeps +11.4 ps of hold at FF against the frozen slice's +14.3 ps: after the slice is routed again, only the change's nets are repaired, and the frozen paths keep their cells.
+- A slice view holds one clock-to-output arc for the early and the late analysis, and the top's constraints derate it by 0.89 in the early analysis. In the release run the views agree with flat timing within 2.7 ps at every port group, but this rests on that fixed derate (`runs/fmt_slice_views.rst`).
+- Flat timing is the only check that sees a slew or capacitance limit inside a slice driven from the top: each level's sign-off stops at the other's boundary. The slice views now carry each input's slew limit, and the top's flow repairs to it (`runs/fmt_slice_views.rst`).
 - In `shift` the resolved hand-off constraints take their reference register from OpenSTA's stock handling of clock gates, which clocks only the ungated registers.
 - The top's IR drop holds only for the bump pattern of `flow/alstonite_fmt/bumps.py`.
 - A rebuild repeats the layout and timing exactly, but the slice's databases from global route on differ in bytes (pin-access numbering), and the SPEF and GDS carry timestamps (`runs/fmt_slice_repeatability.rst`).
