@@ -140,5 +140,21 @@ that names the clone's folder::
 The frozen design's GDS files are not part of the release, so the label says
 the hand-off does not carry them.
 
+Record
+------
+
+After the hand-off, ``signoff run CONFIG --record`` was run for each of the
+four configurations in the same clone, on the same layouts, each into a
+folder of its own, to write the release run's figures into
+``runs/signoff.csv``: all four ended in SIGNOFF PASS (the ``record`` check not
+applicable while recording). The slices' rows did not change. The tops'
+rows changed by the repair to the views' slew limits: setup slack 68.8 to
+66.6 ps (frozen) and 67.7 ps (with the change), hold 7.6 to 8.4 ps, cell
+area 3,532.0 to 3,543.4 um2, wire 290,185 to 290,802 um. The release run's
+own ``record`` checks had passed against the previous rows, all within 2%.
+
+A CI trial in a fresh clone at 0d09817, with an empty HOME, ran ``.ci/run``:
+18 of 18 tests passed.
+
 Figures that pass through a bank, and the power, rest on the kit's abstract
 SRAM model and are estimates.

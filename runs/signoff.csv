@@ -1,32 +1,32 @@
 name,figure,value
 alstonite_fmt,bench_crossing_cycles,25
 alstonite_fmt,bench_overflow_regions,0
-alstonite_fmt,cell_area_um2,3532.03
+alstonite_fmt,cell_area_um2,3543.42
 alstonite_fmt,core_area_um2,71539
 alstonite_fmt,die_area_um2,72771.9
 alstonite_fmt,excepted_endpoints,46
 alstonite_fmt,exceptions,3
-alstonite_fmt,hold_slack_ns,0.007586
+alstonite_fmt,hold_slack_ns,0.008423
 alstonite_fmt,period_ns,0.998
-alstonite_fmt,power_mw,131.885
-alstonite_fmt,setup_slack_ns,0.068817
+alstonite_fmt,power_mw,131.89
+alstonite_fmt,setup_slack_ns,0.066591
 alstonite_fmt,synth_cells,20097
 alstonite_fmt,timed_endpoints,21698
-alstonite_fmt,wire_length_um,290185
+alstonite_fmt,wire_length_um,290802
 alstonite_fmt_eco,bench_crossing_cycles,25
 alstonite_fmt_eco,bench_overflow_regions,0
-alstonite_fmt_eco,cell_area_um2,3532.03
+alstonite_fmt_eco,cell_area_um2,3543.42
 alstonite_fmt_eco,core_area_um2,71539
 alstonite_fmt_eco,die_area_um2,72771.9
 alstonite_fmt_eco,excepted_endpoints,46
 alstonite_fmt_eco,exceptions,3
-alstonite_fmt_eco,hold_slack_ns,0.007586
+alstonite_fmt_eco,hold_slack_ns,0.008423
 alstonite_fmt_eco,period_ns,0.998
-alstonite_fmt_eco,power_mw,133.824
-alstonite_fmt_eco,setup_slack_ns,0.068817
+alstonite_fmt_eco,power_mw,133.829
+alstonite_fmt_eco,setup_slack_ns,0.067699
 alstonite_fmt_eco,synth_cells,20097
 alstonite_fmt_eco,timed_endpoints,21698
-alstonite_fmt_eco,wire_length_um,290185
+alstonite_fmt_eco,wire_length_um,290802
 fmt_slice,bench_crossing_cycles,25
 fmt_slice,bench_overflow_regions,0
 fmt_slice,cell_area_um2,4645.79
