@@ -265,7 +265,8 @@ Measured slack at each placement
 
 The table gives the slack of the worst path through each port group of each
 copy of the slice in flat timing of the whole chip, in the functional mode, on
-the final layouts of the third clean run (``runs/closure_signoff.rst``). It
+the final layouts of the release, with the change (release run,
+``runs/release_signoff.rst``). It
 is taken from the comparison table that the flat timing script
 (``tests/run_flat_timing.sh``) prints for each copy of the slice. The south
 slices are ``u_slice0`` (west) and ``u_slice1`` (east), the north ones
@@ -273,22 +274,22 @@ slices are ``u_slice0`` (west) and ``u_slice1`` (east), the north ones
 inputs' setup check is cut in the functional mode.
 
 ==========  ==========  ==========  ==========  ==========  ==========
-Group       Check       u_slice0    u_slice1    u_slice2    u_slice3  
+Group       Check       u_slice0    u_slice1    u_slice2    u_slice3
 ==========  ==========  ==========  ==========  ==========  ==========
-in\_        setup SS    +294.0      +305.6      +389.3      +389.8    
-in\_        hold FF     +52.2       +54.6       +46.4       +50.3     
-cfg\_       setup SS    +406.6      +430.0      +424.6      +436.5    
-cfg\_       hold FF     +94.2       +72.9       +59.6       +67.1     
-rst_n       setup SS    +83.4       +79.7       +189.9      +192.0    
-rst_n       hold FF     +131.2      +134.5      +69.4       +68.1     
-ev_ready    setup SS    +223.3      +201.2      +245.8      +239.7    
-ev_ready    hold FF     +65.6       +76.3       +53.7       +58.8     
-ev\_        setup SS    +244.1      +338.9      +250.8      +307.5    
-ev\_        hold FF     +31.9       +30.3       +32.0       +32.4     
-scan_in     setup SS    cut         cut         cut         cut       
-scan_in     hold FF     +24.2       +20.8       +91.5       +109.5    
-scan_out    setup SS    +137.9      +148.4      +236.2      +245.2    
-scan_out    hold FF     +155.6      +146.0      +106.2      +92.9     
+in\_        setup SS    +310.0      +276.5      +383.7      +375.3
+in\_        hold FF     +54.1       +56.6       +44.8       +51.6
+cfg\_       setup SS    +414.0      +424.9      +438.0      +418.5
+cfg\_       hold FF     +91.5       +78.4       +64.2       +73.4
+rst_n       setup SS    +134.8      +131.4      +235.6      +235.2
+rst_n       hold FF     +126.8      +130.0      +67.8       +68.5
+ev_ready    setup SS    +205.9      +207.9      +253.0      +234.3
+ev_ready    hold FF     +73.9       +72.8       +50.1       +61.5
+ev\_        setup SS    +258.7      +330.7      +245.7      +313.0
+ev\_        hold FF     +31.5       +28.4       +32.3       +32.8
+scan_in     setup SS    cut         cut         cut         cut
+scan_in     hold FF     +27.7       +27.4       +91.0       +92.7
+scan_out    setup SS    +90.6       +114.3      +184.3      +192.4
+scan_out    hold FF     +145.2      +143.9      +108.8      +94.5
 ==========  ==========  ==========  ==========  ==========  ==========
 
 The reset is the tightest input, because one spine register drives the reset
