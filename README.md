@@ -62,6 +62,7 @@ estimates, and so is the power that the IR drop rests on (2.5 mW a bank).
 - The slice with the change keeps +11.4 ps of hold at FF against the frozen slice's +14.3 ps: after the slice is routed again, only the change's nets are repaired, and the frozen paths keep their cells.
 - A slice view holds one clock-to-output arc for the early and the late analysis, and the top's constraints derate it by 0.89 in the early analysis. In the release run the views agree with flat timing within 2.7 ps at every port group, but this rests on that fixed derate (`runs/fmt_slice_views.rst`).
 - Flat timing is the only check that sees a slew or capacitance limit inside a slice driven from the top: each level's sign-off stops at the other's boundary. The slice views now carry each input's slew limit, and the top's flow repairs to it (`runs/fmt_slice_views.rst`).
+- The finish stage places again every cell that an ECO kept locked, so the frozen levels' tap and edge cells are placed, not fixed, in their final databases (their locations are the third clean run's; `runs/release_signoff.rst`).
 - In `shift` the resolved hand-off constraints take their reference register from OpenSTA's stock handling of clock gates, which clocks only the ungated registers.
 - The top's IR drop holds only for the bump pattern of `flow/alstonite_fmt/bumps.py`.
 - A rebuild repeats the layout and timing exactly, but the slice's databases from global route on differ in bytes (pin-access numbering), and the SPEF and GDS carry timestamps (`runs/fmt_slice_repeatability.rst`).
