@@ -414,7 +414,7 @@ four banks sit in a row along the north edge, upright, as two facing pairs
 (bank 0 MY, bank 1 R0, bank 2 MY, bank 3 R0) with a 10 um pin channel inside
 each pair. The packer and the event builder's control sit below the row, with
 an ECO area of 33.57 by 10.8 um beside them, kept at a placement density of
-30% (see Planned change).
+30% (see Planned change, Location of the change).
 The sorter fills the middle, and the input register and compress lanes sit at
 the south-east corner next to the ``in_`` pins.
 
@@ -600,35 +600,66 @@ the same cycle, so through the spine a delay of S gives the same output. Only
 S + 1 also matches the limit when a write and a region's last beat arrive at
 the slice pins together.
 
-ECO area and clock
-~~~~~~~~~~~~~~~~~~
+Location of the change
+~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO area is drawn 33.57 by 10.8 um (362.5 um2) beside the packer, and
-about 319 um2 of it is left free after the placer's prefill. At N = 8 the
-change adds 344 flops (340 in ``fmt_threshold``, 120 of them for the looked-up
-minima, and four header bits of the packer that were constant before) and 14
-clock gates, and renames or removes no register of the frozen design.
-Synthesis of the patched slice with the slice's settings grows it from 24,385
-to 27,813 cells, and the netlist transplant onto the routed slice adds 3,169
-cells (400 um2) and removes 359.
+The ECO area is drawn 33.57 by 10.8 um (362.5 um2) below banks 1 and 2,
+beside the packer, and about 319 um2 of it is left free after the placer's
+prefill. At N = 8 the change adds 344 flops (340 in ``fmt_threshold``, 120 of
+them for the looked-up minima, and four header bits of the packer that were
+constant before) and 14 clock gates, and renames or removes no register of the
+frozen design. Synthesis of the patched slice with the slice's settings grows
+it from 24,385 to 27,813 cells, and the netlist transplant onto the routed
+slice adds 3,169 cells (400 um2) and removes 359.
 
-The change therefore has more cell area than the whole ECO area, and most of
-its logic reads select and the sorter. Its cells are placed by global
-placement at a density of 0.8, with every frozen cell fixed, beside the logic
-that they connect. The ECO area stays as drawn but holds only a few of them.
-Held in and around the ECO area instead, the new cells' nets were four times
-as long and global routing overflowed (see the layout record of the change).
+The change therefore has more cell area than the ECO area. It is placed
+beside the banks, in a zone that holds the ECO area, the free sites along the
+macro row's south edge, the two pin channels and the strip east of bank 3.
 
-The new registers hang on the slice's routed clock tree, which is not built
-again. Each new register and clock gate is hung on an existing leaf within
-25 um whose clock arrival is nearest the mean arrival of the packer's
-registers, a clock gate counting its own delay and that of its buffers. Each
-new clock gate drives its registers through buffers of its own, one for each
-group of at most as many registers as the tree's largest leaf. Hold is repaired
-again, with the same margin, on every net that the change touches, and flat
-hold at FF is checked after the change in all four placements. The slice's
-signal and clock wires are routed again from the kept placement, with the M6
-bands still reserved.
+Location rule. Every cell of the change, its clock, scan, repair and hold
+buffers included, lies in the ECO area or inside the outline of the macro row
+(the four banks) grown by 15 um on every side, within the core. No cell is
+excepted; an exception would be listed by name in the ECO's layout settings
+(``ECO_LOCATION_EXCEPTIONS``) with its reason here. The floorplan check judges
+the rule on the final ECO slice against the frozen final slice. The 15 um
+reach is the ECO area's own depth below the row (12.8 um) and one more row of
+bins: it gives the change about 1,480 um2 of free sites for its 545 um2
+(400 um2 and one site of padding on each side of each cell), while the sorter
+and select stay outside it.
+
+The change's logic reads the sorter's output and select's registers, which
+lie below the zone, and the configuration registers, and it drives the packer
+beside the banks. Each path that crosses into the zone is a whole cycle: the
+looked-up minima and the other inputs of the threshold stage are registered at
+select's edge, and the threshold stage's own registers feed the packer. The
+ECO layout record gives the change's cells by what they read and drive.
+
+Placement. The new cells are placed by global placement at a target density
+of 0.7 with every frozen cell fixed and the core outside the zone blocked. A
+cell that the placer or the repair leaves outside the zone is moved to the
+zone's nearest point before each legalization, which keeps to the zone too.
+
+Routing. Only the nets whose pins changed, the new nets, and the frozen nets
+whose wires cross a new cell on M1 or M2 lose their wires. Every other net
+keeps its routing: through global and detailed routing each such net is
+a special net with a copy of its shapes, which neither router moves, and it
+gets its own wire back once the open nets are routed. The M6 bands stay
+reserved, and no wire rises above the frozen abstract's upper edge.
+
+Clock. The new registers hang on the slice's routed clock tree, which is not
+built again, aimed at the mean clock arrival of the packer's registers. Each
+new register without a gate is hung on the leaf within 25 um whose arrival is
+nearest that mean. Each new clock gate drives its registers through buffers of
+its own, one for each group of at most as many registers as the tree's largest
+leaf, and a gate with more than four such buffers drives them through a level
+of larger buffers, four to each. The gate stands at the centre of its loads.
+Its clock pin is hung on a net of the ungated tree with a frozen load within
+25 um, at most two new gates to a net: the two nets whose arrival suits best
+are tried, each directly and through a delay buffer, and the gate keeps the
+one that puts its registers furthest inside the packer's range of arrivals,
+measured on placement parasitics. Hold is repaired again, with the same
+margin, on every net that the change touches, and flat hold at FF is checked
+after the change in all four placements.
 
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -134,3 +134,335 @@ proc eco_legalize {} {
   global_connect
   check_supplies
 }
+
+# Hold the frozen wires through routing
+# The detailed router rips up and reroutes neighbouring nets, clock trunks included, whatever their
+# wire type or do-not-touch flag. Each held net therefore becomes a special net for the routing:
+# its wire is detached and its shapes are copied into a special wire, which both routers read as
+# fixed metal of that net. After routing the copy is dropped and the detached wire attached again,
+# so a held net leaves the stage with exactly the wire it came in with. Its global-route guides are
+# dropped, because the detailed router reads every net's guides and stops on a special net's
+# (DRT-0218).
+proc eco_hold_wires {nets} {
+  set held {}
+  set shapes 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    dict set held [$net getId] $wire
+  }
+  puts "eco: [dict size $held] nets held as special wires, $shapes shapes"
+  return $held
+}
+
+proc eco_release_wires {held} {
+  set block [ord::get_db_block]
+  dict for {id wire} $held {
+    set net [odb::dbNet_getNet $block $id]
+    $net destroySWires
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "held net [$net getName] was routed"
+    }
+    $wire attach $net
+  }
+  puts "eco: [dict size $held] held nets given back their wires"
+}
+
+# Block every routing layer above the frozen abstract's edge
+# The top was routed against the frozen abstract, whose obstructions end at the highest frozen
+# shape, and sign-off requires the layout's abstract to be the one the top was made with. The
+# unbound stage takes these obstructions off again before the final database is written.
+proc eco_bound_routing {lef} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set micron [$block getDbUnitsPerMicron]
+  set file [open $lef]
+  set abstract [read $file]
+  close $file
+  set obstructions [string range $abstract [string first "  OBS" $abstract] end]
+  if {![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $obstructions -> left bottom right top]} {
+    error "no obstruction in $lef"
+  }
+  set die [$block getDieArea]
+  set edge [expr {round($top * $micron)}]
+  set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $highest} continue
+    odb::dbObstruction_create $block $layer [$die xMin] $edge [$die xMax] [$die yMax]
+  }
+  puts [format "eco: routing blocked above y = %.3f um, the frozen abstract's edge" $top]
+}
+
+# Find the nets whose wires cross the given cells on the given layers
+# A held wire over a new cell can leave the router no access point on its pins (DRT-1231), so
+# those nets are routed again too. A via counts on its lower metal layer.
+proc eco_crossing_nets {cells layers skip} {
+  set block [ord::get_db_block]
+  set bucket [expr {2 * [$block getDbUnitsPerMicron]}]
+  set grid {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+      for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+        dict lappend grid "$bx,$by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set found {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $skip [$net getId]]} continue
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set crossing 0
+    while {!$crossing && [$itr getNextPath $path]} {
+      while {!$crossing && [$itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $layers} continue
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set bx [expr {$x1 / $bucket}]} {!$crossing && $bx <= $x2 / $bucket} {incr bx} {
+          for {set by [expr {$y1 / $bucket}]} {!$crossing && $by <= $y2 / $bucket} {incr by} {
+            if {![dict exists $grid "$bx,$by"]} continue
+            foreach box [dict get $grid "$bx,$by"] {
+              lassign $box cx1 cy1 cx2 cy2
+              if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+                set crossing 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$crossing} {
+      lappend found [$net getId]
+    }
+  }
+  return $found
+}
+
+# Group the change's cells by what they read and drive
+# New gates are joined into clouds wherever a net connects two of them, so a cloud ends at
+# registers and at frozen cells. A cloud is named by the frozen units on its edge: the sorter and
+# select side, the packer and bank side, and the configuration registers. A new register takes the
+# name of the cloud or frozen unit that drives its data input. Returns one line for each group.
+proc eco_group_report {cells gap_of} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set parent {}
+  set members {}
+  foreach inst $cells {
+    dict set members [$inst getId] $inst
+    dict set parent [$inst getId] [$inst getId]
+  }
+  proc find_root {parent_var id} {
+    upvar $parent_var parent
+    while {[dict get $parent $id] != $id} {
+      set id [dict get $parent $id]
+    }
+    return $id
+  }
+  proc is_register {inst} {
+    return [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
+  }
+  # Join gates that share a net
+  set nets {}
+  foreach inst $cells {
+    if {[is_register $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      dict set nets [$net getId] $net
+    }
+  }
+  foreach net [dict values $nets] {
+    set first ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $members [$inst getId]] || [is_register $inst]} continue
+      if {$first eq ""} {
+        set first [find_root parent [$inst getId]]
+      } else {
+        dict set parent [find_root parent [$inst getId]] $first
+      }
+    }
+  }
+  # Name each cloud by the frozen units on its nets
+  proc unit_of {name} {
+    if {[regexp {^u_(sorter|select)\.} $name]} { return "sorter and select" }
+    if {[regexp {^u_(packer|event_builder|bank)} $name]} { return "packer and banks" }
+    if {[regexp {^u_regs\.} $name]} { return "configuration" }
+    return ""
+  }
+  set units {}
+  foreach net [dict values $nets] {
+    set roots {}
+    set found {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $members [$inst getId]]} {
+        if {![is_register $inst]} {
+          lappend roots [find_root parent [$inst getId]]
+        }
+      } else {
+        set unit [unit_of [$inst getName]]
+        if {$unit ne ""} {
+          lappend found $unit
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match cfg_* [$bterm getName]]} {
+        lappend found "configuration"
+      }
+    }
+    foreach root [lsort -unique $roots] {
+      foreach unit $found {
+        dict set units $root $unit 1
+      }
+    }
+  }
+  # Name each cell
+  set groups {}
+  foreach inst $cells {
+    set root [find_root parent [$inst getId]]
+    if {[is_register $inst]} {
+      set name "registers"
+      set data [$inst findITerm D]
+      if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+        set driver [[$data getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+          set source [$driver getInst]
+          if {[dict exists $members [$source getId]] && ![is_register $source]} {
+            set root [find_root parent [$source getId]]
+          } else {
+            set root ""
+            set unit [unit_of [$source getName]]
+            set name "registers, from [expr {$unit eq "" ? "new registers" : $unit}]"
+          }
+        }
+      }
+      if {$root ne ""} {
+        set name "registers, from [expr {[dict exists $units $root] ? [join [lsort [dict keys [dict get $units $root]]] " + "] : "new logic only"}]"
+      }
+    } else {
+      set name "gates, [expr {[dict exists $units $root] ? [join [lsort [dict keys [dict get $units $root]]] " + "] : "new logic only"}]"
+    }
+    dict lappend groups $name $inst
+  }
+  set lines {}
+  foreach name [lsort [dict keys $groups]] {
+    set area 0.0
+    set gaps {}
+    foreach inst [dict get $groups $name] {
+      set box [$inst getBBox]
+      set area [expr {$area + double([$box getDX]) * [$box getDY] / $micron / $micron}]
+      lappend gaps [{*}$gap_of $inst]
+    }
+    set gaps [lsort -real $gaps]
+    set count [llength $gaps]
+    lappend lines [format "  %-58s %5d cells %7.1f um2, from the macro row median %5.1f um, largest %5.1f um" \
+      $name $count $area [lindex $gaps [expr {$count / 2}]] [lindex $gaps end]]
+  }
+  return $lines
+}
+
+# Route the open nets in detail, the held nets special
+# The router takes the access points that pin_access found with every net plain; left to find them
+# again with the held nets special, it routed clean and then crashed writing them back
+# (dbITerm::setAccessPoint). A pin that it cannot reach (DRT-1231) has held wires in the way: the
+# held nets of that cell lose their wires too, global routing runs again for every open net, and
+# the detailed routing with it, three attempts in all. held_var names the held nets' dictionary.
+proc eco_route_open {route_args held_var} {
+  upvar #0 $held_var held
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args -no_pin_access} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231} $message] || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+      error $message
+    }
+    set inst [$block findInst [join [lrange [split $pin_name /] 0 end-1] /]]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set freed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $held [$net getId]]} continue
+      eco_release_wires [dict create [$net getId] [dict get $held [$net getId]]]
+      dict unset held [$net getId]
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+      puts "eco: DRT-1231 at $pin_name, wire taken off [$net getName]"
+    }
+    if {!$freed} {
+      error $message
+    }
+    global_route
+  }
+  error "detailed routing still fails after three attempts"
+}
+
+# Collect the frozen tree: the ungated nets from clk through buffers, and each clock gate's nets
+proc tree_below {net} {
+  set nets {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+  return $nets
+}

@@ -1,4 +1,4 @@
-# ECO global routing
+# ECO global routing, every frozen wire held
 
 source $::env(FMT_FLOW)/common.tcl
 source $::env(ECO_SCRIPTS)/eco_common.tcl
@@ -7,56 +7,34 @@ open_stage eco_layout.odb 1
 set block [ord::get_db_block]
 
 # Keep the wires inside the frozen slice's abstract
-# The top was routed against the frozen abstract, whose obstructions end at the highest frozen
-# shape, and sign-off requires the layout's abstract to be the one the top was made with. Routed
-# again, one clock net ran 84 nm above that edge, so the band above it is blocked on every
-# routing layer.
-set micron [$block getDbUnitsPerMicron]
-set file [open $::env(ECO_FROZEN_LEF)]
-set abstract [read $file]
-close $file
-set obstructions [string range $abstract [string first "  OBS" $abstract] end]
-if {![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $obstructions -> left bottom right top]} {
-  error "no obstruction in $::env(ECO_FROZEN_LEF)"
-}
-set die [$block getDieArea]
-set edge [expr {round($top * $micron)}]
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} continue
-  odb::dbObstruction_create $block $layer [$die xMin] $edge [$die xMax] [$die yMax]
-}
-puts [format "eco_grt: routing blocked above y = %.3f um, the frozen abstract's edge" $top]
+# Routed again in release 1.0, one clock net ran 84 nm above its edge.
+eco_bound_routing $::env(ECO_FROZEN_LEF)
 
-# Take the wires off every net but the supplies
-# The whole slice is routed again from the kept placement, the M6 bands still blocked. Routed
-# around the frozen wires, the change's nets overflowed global routing by 8,359 over the packer,
-# and the first detailed pass then reported 815,686 markers and stopped on a broken net, because
-# new pins sat under frozen wires that the incremental router would not move.
-set unwired 0
+# Find the pins' access points with every net still a plain net
+# With the held nets special, the pin access step crashed writing its access points back to the
+# database (dbITerm::setAccessPoint); without access points, global routing left the bank and port
+# pins outside the guides (DRT-0215, DRT-0218).
+pin_access
+
+# Hold every wire that the layout stage left on its net
+# The layout stage took the wires off each net whose pins changed or moved, and off each frozen
+# net whose wire crossed a new cell's pins. Only those nets are routed here.
+set held [eco_hold_wires [$block getNets]]
+set routed {}
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    lappend routed [$net getName]
   }
 }
-puts "eco_grt: wires taken off $unwired nets"
+puts "eco_grt: [llength $routed] nets to route around the held wires"
 
-# Route
-pin_access
+# Route the open nets globally
+# Global routing stops on overflow, so a crowded change never reaches detailed routing.
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
 
-# Repair the change's nets on global-route parasitics, the frozen rest held
-estimate_parasitics -global_routing
-eco_repair $::env(RESULTS_DIR)/eco_netlist_nets.txt
-
-# Legalize the new cells and route the nets that moved
-global_route -start_incremental
-eco_legalize
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt -verbose
-
-# Report
-estimate_parasitics -global_routing
-report_stage 5_1_grt
+# Give the held nets back their wires and write the stage
+# The guides of the routed nets stay in the database for the detailed router.
+eco_release_wires $held
+report_worst_slack -max
+report_worst_slack -min
 write_stage 5_1_grt

@@ -84,73 +84,202 @@ foreach inst $new_cells {
   dict set new_names [$inst getName] 1
 }
 step "[llength $new_cells] new cells, [llength $locked] frozen cells locked"
+set netlist_cells $new_cells
+
+# Find the macro row, the outline of the four banks
+set row_left ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {$row_left eq ""} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] row_left row_bottom row_right row_top
+  }
+  set row_left [expr {min($row_left, [$box xMin])}]
+  set row_bottom [expr {min($row_bottom, [$box yMin])}]
+  set row_right [expr {max($row_right, [$box xMax])}]
+  set row_top [expr {max($row_top, [$box yMax])}]
+}
+step [format "macro row (%.3f, %.3f) to (%.3f, %.3f) um" [um $row_left] [um $row_bottom] [um $row_right] [um $row_top]]
+
+# The change's zone: the macro row's outline grown by ECO_ROW_REACH on every side, within the core
+# It holds the ECO area, the free sites along the row's south edge, the two pin channels and the
+# strip east of the row. The location rule of the specification judges the same box.
+set reach [expr {round($::env(ECO_ROW_REACH) * $micron)}]
+set core [$block getCoreArea]
+set zone_left [expr {max([$core xMin], $row_left - $reach)}]
+set zone_bottom [expr {max([$core yMin], $row_bottom - $reach)}]
+set zone_right [expr {min([$core xMax], $row_right + $reach)}]
+set zone_top [expr {min([$core yMax], $row_top + $reach)}]
+if {$zone_bottom > $area_bottom} {
+  error "the ECO area reaches below the change's zone"
+}
+step [format "zone (%.3f, %.3f) to (%.3f, %.3f) um, %.1f um around the macro row" \
+  [um $zone_left] [um $zone_bottom] [um $zone_right] [um $zone_top] $::env(ECO_ROW_REACH)]
+
+# Move each new cell that lies outside the zone to the zone's nearest point
+# The legalizer then finds it a site within reach. Repair puts its buffers along the nets that it
+# buffers, which can run far out of the zone.
+proc eco_clamp_new {} {
+  upvar #0 zone_left zone_left zone_bottom zone_bottom zone_right zone_right zone_top zone_top
+  set clamped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![eco_is_new $inst]} continue
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set new_x [expr {min(max($x, $zone_left), $zone_right - [$box getDX])}]
+    set new_y [expr {min(max($y, $zone_bottom), $zone_top - [$box getDY])}]
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr clamped
+    }
+  }
+  step "$clamped new cells moved into the zone from outside it"
+}
+
+# Keep the new cells in the zone
+# Hard blockages cover the core outside the zone until the change's last legalization, so that the
+# placer and the legalizer put no new cell, repair and hold buffers included, anywhere else. The
+# soft blockages of the ECO area and the pin channels are taken off while the placer runs, since
+# it counts them as full, and drawn again after it.
+set zone_blockages {}
+foreach box [list \
+  [list [$core xMin] [$core yMin] [$core xMax] $zone_bottom] \
+  [list [$core xMin] $zone_top [$core xMax] [$core yMax]] \
+  [list [$core xMin] $zone_bottom $zone_left $zone_top] \
+  [list $zone_right $zone_bottom [$core xMax] $zone_top]] {
+  lassign $box x1 y1 x2 y2
+  if {$x2 > $x1 && $y2 > $y1} {
+    lappend zone_blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  }
+}
+set soft_blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend soft_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Place the new cells by global placement, every frozen cell fixed
-# The change has about as much cell area as the whole ECO area, and its logic reads select and
-# the sorter far from the area. Held in and around the area, bin by bin, the new cells' nets came
-# to 105 mm and global routing overflowed by 1,464 even with the upper layers less derated. The
-# placer puts them beside the logic they connect, at 25 mm. The ECO area's soft blockage is taken
-# off while it runs, since the placer counts it as full, and drawn again after.
+# Each new cell starts at the ECO area's center. In release 1.0 the change was placed over the
+# whole core and settled beside select and the sorter, a median 31 um from the ECO area.
 foreach inst $new_cells {
   $inst setLocation [expr {($area_left + $area_right) / 2}] [expr {($area_bottom + $area_top) / 2}]
   $inst setPlacementStatus PLACED
 }
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft] && [$blockage getMaxDensity] == 30} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 global_placement -routability_driven -density $::env(ECO_PLACE_DENSITY) \
   -pad_left $::env(ECO_PAD_SITES) -pad_right $::env(ECO_PAD_SITES)
-set eco_blockage [odb::dbBlockage_create $block $area_left $area_bottom $area_right $area_top]
-$eco_blockage setSoft
-$eco_blockage setMaxDensity 30
+# The placer stops with a few percent of overflow, which left 23 cells in the blocked core up to 31 um
+# below the zone, beyond the legalizer's reach.
+eco_clamp_new
+foreach soft $soft_blockages {
+  lassign $soft x1 y1 x2 y2 density
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+  $blockage setMaxDensity $density
+}
 
 # Legalize the new cells
+# A failed legalization leaves its database behind for inspection. The placement is checked once
+# the zone's blockages are lifted, since the check counts every frozen cell under them as off its
+# row.
+proc eco_legalize_new {} {
+  eco_clamp_new
+  if {[catch {detailed_placement} message]} {
+    write_db $::env(RESULTS_DIR)/eco_layout_failed.odb
+    error "legalization failed, database in eco_layout_failed.odb: $message"
+  }
+}
 set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
-detailed_placement
-check_placement
+eco_legalize_new
 
-# Report where the new cells landed
-set inside 0
-set new_area 0.0
-set distances {}
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  set new_area [expr {$new_area + [$box getDX] * [$box getDY] / double($micron * $micron)}]
-  set dx [expr {max($area_left - [$box xMin], [$box xMax] - $area_right, 0)}]
-  set dy [expr {max($area_bottom - [$box yMin], [$box yMax] - $area_top, 0)}]
-  set span [expr {hypot($dx, $dy) / $micron}]
-  if {$span == 0} {
-    incr inside
-  } else {
-    lappend distances $span
+# Report where the new cells landed: in the ECO area, in the zone, and how far from the ECO area
+# and from the macro row
+proc place_report {cells} {
+  upvar #0 area_left area_left area_bottom area_bottom area_right area_right area_top area_top
+  upvar #0 row_left row_left row_bottom row_bottom row_right row_right row_top row_top
+  upvar #0 zone_left zone_left zone_bottom zone_bottom zone_right zone_right zone_top zone_top micron micron
+  set inside 0
+  set in_zone 0
+  set new_area 0.0
+  set distances {}
+  set row_gaps {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set new_area [expr {$new_area + [$box getDX] * [$box getDY] / double($micron * $micron)}]
+    set dx [expr {max($area_left - [$box xMin], [$box xMax] - $area_right, 0)}]
+    set dy [expr {max($area_bottom - [$box yMin], [$box yMax] - $area_top, 0)}]
+    set span [expr {hypot($dx, $dy) / $micron}]
+    if {$span == 0} {
+      incr inside
+    } else {
+      lappend distances $span
+    }
+    lappend row_gaps [expr {max($row_left - [$box xMin], [$box xMax] - $row_right, \
+      $row_bottom - [$box yMin], [$box yMax] - $row_top, 0) / double($micron)}]
+    if {[$box xMin] >= $zone_left && [$box xMax] <= $zone_right && [$box yMin] >= $zone_bottom && [$box yMax] <= $zone_top} {
+      incr in_zone
+    }
   }
+  set distances [lsort -real $distances]
+  set row_gaps [lsort -real $row_gaps]
+  set outside [llength $distances]
+  if {!$outside} {
+    set distances 0
+  }
+  set count [llength $cells]
+  return [list \
+    [format "new cells          %d, %.1f um2" $count $new_area] \
+    [format "in the ECO area    %d (%.1f%%), %d outside" $inside [expr {100.0 * $inside / $count}] [expr {$count - $inside}]] \
+    [format "distance of those   median %.2f um, 90%% %.2f um, largest %.2f um" \
+      [lindex $distances [expr {$outside / 2}]] [lindex $distances [expr {$outside * 9 / 10}]] [lindex $distances end]] \
+    [format "in the zone        %d of %d (within %.1f um of the macro row)" $in_zone $count $::env(ECO_ROW_REACH)] \
+    [format "from the macro row  median %.2f um, largest %.2f um" \
+      [lindex $row_gaps [expr {$count / 2}]] [lindex $row_gaps end]]]
 }
-set distances [lsort -real $distances]
-set outside [llength $distances]
-if {!$outside} {
-  set distances 0
-}
-set count [llength $new_cells]
 
-# Measure the cell density in the ECO area, frozen and new cells together
-set occupied 0.0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set overlap_x [expr {min([$box xMax], $area_right) - max([$box xMin], $area_left)}]
-  set overlap_y [expr {min([$box yMax], $area_top) - max([$box yMin], $area_bottom)}]
-  if {$overlap_x > 0 && $overlap_y > 0} {
-    set occupied [expr {$occupied + $overlap_x * $overlap_y}]
+# Measure the cell density of the bins that hold new cells
+# Bins are 5.4 um square, ten rows, aligned to the core's corner. Frozen and new cells count.
+proc bin_report {} {
+  upvar #0 micron micron
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set size [expr {round(5.4 * $micron)}]
+  set used {}
+  set sites {}
+  set new_bins {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x [expr {$size - ($x - [$core xMin]) % $size}]} {
+      set bin [list [expr {($x - [$core xMin]) / $size}] [expr {([$box yMin] - [$core yMin]) / $size}]]
+      set end [expr {min([$box xMax], [$core xMin] + ([lindex $bin 0] + 1) * $size)}]
+      dict set sites $bin [expr {([dict exists $sites $bin] ? [dict get $sites $bin] : 0) + double($end - $x) * [$box dy]}]
+    }
   }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    set bin [list [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $size}] [expr {([$box yMin] - [$core yMin]) / $size}]]
+    dict set used $bin [expr {([dict exists $used $bin] ? [dict get $used $bin] : 0) + double([$box getDX]) * [$box getDY]}]
+    if {[eco_is_new $inst]} {
+      dict set new_bins $bin 1
+    }
+  }
+  set densities {}
+  foreach bin [dict keys $new_bins] {
+    if {![dict exists $sites $bin] || [dict get $sites $bin] < 0.25 * $size * $size} continue
+    lappend densities [expr {100.0 * [dict get $used $bin] / [dict get $sites $bin]}]
+  }
+  set densities [lsort -real $densities]
+  set count [llength $densities]
+  return [format "bins with new cells %d, density median %.1f%%, 90%% %.1f%%, largest %.1f%%" $count \
+    [lindex $densities [expr {$count / 2}]] [lindex $densities [expr {$count * 9 / 10}]] [lindex $densities end]]
 }
-set area_size [expr {($area_right - $area_left) * double($area_top - $area_bottom)}]
-set placement_report [list \
-  [format "new cells          %d, %.1f um2" $count $new_area] \
-  [format "in the ECO area    %d (%.1f%%), %d outside" $inside [expr {100.0 * $inside / $count}] [expr {$count - $inside}]] \
-  [format "distance of those   median %.2f um, 90%% %.2f um, largest %.2f um" \
-    [lindex $distances [expr {$outside / 2}]] [lindex $distances [expr {$outside * 9 / 10}]] [lindex $distances end]] \
-  [format "ECO area density   %.1f%% of %.1f um2" [expr {100.0 * $occupied / $area_size}] [expr {$area_size / double($micron * $micron)}]]]
+
+set placement_report [place_report $new_cells]
+lappend placement_report [bin_report]
 puts [join $placement_report "\n"]
 step "new cells placed"
 
@@ -165,26 +294,6 @@ foreach inst $new_cells {
 }
 
 # Clock hook-up
-
-# Collect the frozen tree: the ungated nets from clk through buffers, and each clock gate's nets
-proc tree_below {net} {
-  set nets {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend queue $output
-      }
-    }
-  }
-  return $nets
-}
 
 # Return the clock sinks of a net: register and clock gate clock pins
 proc sinks_of {net} {
@@ -288,7 +397,7 @@ proc hang_sinks {sinks leaves tag target} {
   set left {}
   foreach sink $sinks {
     set inst [$sink getInst]
-    set best [best_leaf $inst $leaves $load $limit $target $::env(ECO_CLOCK_REACH)]
+    set best [best_leaf $inst $leaves $load $limit [target_of $inst] $::env(ECO_CLOCK_REACH)]
     if {$best eq ""} {
       lappend left $sink
       continue
@@ -393,6 +502,36 @@ foreach inst [$block getInsts] {
   }
 }
 set clock_target [expr {[tcl::mathop::+ {*}$packer_arrivals] / [llength $packer_arrivals]}]
+set clock_low [tcl::mathfunc::min {*}$packer_arrivals]
+set clock_high [tcl::mathfunc::max {*}$packer_arrivals]
+
+# A new register that takes over a frozen register's loads is aimed at that register's arrival
+# instead, since it launches the frozen paths that the frozen register launched. Aimed at the
+# packer's mean, threshold_count[1] launched 17 ps later than select's count register had, and the
+# frozen path from it to the packer's close_length[6] missed setup by 7 ps once routed.
+set replaced {}
+set diff_report [open $::env(ECO_DIFF_REPORT)]
+foreach line [split [read $diff_report] "\n"] {
+  if {![regexp {^\s+(\S+)/QN\s+->\s+(\S+)/QN\s*$} $line -> frozen_name new_name]} continue
+  # The report prints bus indices plain, and the database keeps them escaped.
+  set frozen_inst [$block findInst [string map {[ \\[ ] \\]} $frozen_name]]
+  set new_name [string map {[ \\[ ] \\]} $new_name]
+  if {$frozen_inst eq "NULL"} {
+    error "eco_diff.rpt names $frozen_name, which the database does not hold"
+  }
+  set value [clock_arrival [$frozen_inst findITerm CLK]]
+  if {$value ne ""} {
+    dict set replaced $new_name $value
+  }
+}
+close $diff_report
+step [format "clock: %d new registers aimed at the frozen registers whose loads they took over" [dict size $replaced]]
+proc target_of {inst} {
+  if {[dict exists $::replaced [$inst getName]]} {
+    return [dict get $::replaced [$inst getName]]
+  }
+  return $::clock_target
+}
 step [format "clock: target arrival %.1f ps, the mean of %d packer registers" $clock_target [llength $packer_arrivals]]
 
 # Hang the new sinks on the leaves
@@ -422,6 +561,34 @@ proc split_sinks {sinks limit} {
     [split_sinks [lrange $sorted $half end] $limit]]
 }
 
+# Split cells into groups of at most limit, halving along the longer side
+proc split_cells {cells limit} {
+  if {[llength $cells] <= $limit} {
+    return [list $cells]
+  }
+  set places [lmap cell $cells {concat [$cell getLocation] [list $cell]}]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cells [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_cells [lrange $sorted $half end] $limit]]
+}
+
+# The mean location of some cells
+proc centre_of {cells} {
+  set x 0
+  set y 0
+  foreach cell $cells {
+    lassign [$cell getLocation] cell_x cell_y
+    incr x $cell_x
+    incr y $cell_y
+  }
+  return [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+}
+
 # Give each new clock gate a buffer for each group of its registers, as the tree gives every frozen
 # gate its own
 set leaf_limit 0
@@ -434,8 +601,10 @@ foreach inst [$block getInsts] {
   set sinks [sinks_of $gated_net]
   if {![llength $sinks]} continue
   $gated_net setSigType CLOCK
+
   set groups [split_sinks $sinks $leaf_limit]
   set group_index 0
+  set gate_buffers {}
   foreach group $groups {
     set x 0
     set y 0
@@ -461,56 +630,229 @@ foreach inst [$block getInsts] {
     lappend clock_buffers $buffer
     add_new $buffer
     puts [format "  %s: %s drives %d registers" [$buffer getName] $master_name [llength $group]]
+    lappend gate_buffers $buffer
     incr group_index
+  }
+
+  # Drive more than four group buffers through a level of larger buffers, four loads each
+  # With the change spread along the macro row, one gate drove 16 buffers over the whole row and
+  # its registers were clocked 140 ps after the packer's.
+  set loads $gate_buffers
+  if {[llength $gate_buffers] > 4} {
+    set loads {}
+    set cluster_index 0
+    foreach cluster [split_cells $gate_buffers 4] {
+      lassign [centre_of $cluster] x y
+      set name [regsub -all {\W+} "[$inst getName]_clock_trunk_$cluster_index" _]
+      set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_BUFFERS) 1]] $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $gated_net
+      [$buffer findITerm Y] connect $net
+      foreach load $cluster {
+        [$load findITerm A] disconnect
+        [$load findITerm A] connect $net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend clock_buffers $buffer
+      add_new $buffer
+      lappend loads $buffer
+      puts [format "  %s: %s drives %d clock buffers" $name [lindex $::env(CTS_BUFFERS) 1] [llength $cluster]]
+      incr cluster_index
+    }
+  }
+
+  # Put the gate at the centre of its loads, and give it a larger size where it drives several
+  lassign [centre_of $loads] x y
+  $inst setLocation $x $y
+  if {[llength $loads] > 1} {
+    $inst swapMaster [$db findMaster $::env(ECO_CLOCK_GATE)]
   }
 }
 step "clock: [llength $clock_buffers] new clock buffers"
 
-# Move each new clock gate to the leaf that brings its registers nearest the target
-# The gate and its buffer delay the registers behind it, so the gate's own clock pin is aimed that
-# much earlier than the target.
+# Move each new clock gate to the net of the tree that brings its registers nearest the target
+# The gate and its buffers delay the registers behind it, so the gate's own clock pin is aimed that
+# much earlier than the target. The lookup's gate, behind two levels of buffers, needs an arrival
+# earlier than any leaf's (on leaves alone its registers came 384 ps late), so every net of the
+# ungated tree is a candidate, its arrival taken as the mean over its frozen loads and its distance
+# as that of the nearest load. A net takes no more loads than the tree's largest leaf has.
 estimate_parasitics -placement
-set leaf_arrivals {}
-set ungated_leaves [leaves_of [tree_below [[$block findBTerm clk] getNet]]]
+set ungated_nets [tree_below [[$block findBTerm clk] getNet]]
 set leaf_load {}
 set leaf_limit 0
-foreach net $ungated_leaves {
-  set count [llength [sinks_of $net]]
+foreach net $ungated_nets {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
   set leaf_limit [expr {max($leaf_limit, $count)}]
   dict set leaf_load [$net getId] $count
 }
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || ![is_new $inst]} continue
-  set gate_pin [$inst findITerm CLK]
-  set registers {}
+proc best_tap {inst nets load limit target reach} {
+  set best ""
+  foreach net $nets {
+    if {[dict get $load [$net getId]] >= $limit} continue
+    set span ""
+    set values {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [is_new [$iterm getInst]]} continue
+      set distance [distance $inst [$iterm getInst]]
+      if {$span eq "" || $distance < $span} {
+        set span $distance
+      }
+      set value [clock_arrival $iterm]
+      if {$value ne ""} {
+        lappend values $value
+      }
+    }
+    if {$span eq "" || $span > $reach || ![llength $values]} continue
+    set arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set cost [expr {abs($arrival - $target) + 0.5 * $span}]
+    lappend best [list $cost $net $span $arrival]
+  }
+  return [lsort -real -index 0 $best]
+}
+# The tap is chosen by measurement: the best few nets by predicted arrival are tried in turn, each
+# directly and through a delay buffer of its own, the registers' arrivals measured on placement
+# parasitics, and the gate stays where its registers lie furthest inside the packer's range, then
+# nearest its mean. Predicted from the gate's delay alone, the gates' registers landed up to 35 ps
+# from the target, since the tap changes that delay; and the nets in reach offered some gates only
+# an arrival about 20 ps early, which the delay buffer makes up. A net takes at most
+# ECO_TAPS_PER_NET new gates, so that the frozen registers below it keep their arrivals.
+proc gate_arrivals {inst} {
+  set values {}
   foreach net [tree_below [[$inst findITerm GCLK] getNet]] {
     foreach sink [sinks_of $net] {
       set value [clock_arrival $sink]
       if {$value ne ""} {
-        lappend registers $value
+        lappend values $value
       }
     }
   }
-  set gate_arrival [clock_arrival $gate_pin]
-  if {![llength $registers] || $gate_arrival eq ""} continue
-  set delay [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $gate_arrival}]
-  set goal [expr {$clock_target - $delay}]
-  set best [best_leaf $inst $ungated_leaves $leaf_load $leaf_limit $goal $::env(ECO_CLOCK_REACH)]
-  if {$best eq ""} continue
-  lassign $best cost net span arrival
-  set old [$gate_pin getNet]
-  if {$net ne $old && abs($arrival - $goal) + 5.0 < abs($gate_arrival - $goal)} {
-    $gate_pin disconnect
-    $gate_pin connect $net
-    dict incr leaf_load [$net getId]
-    dict incr leaf_load [$old getId] -1
-    lappend clock_nets $old $net
-  } else {
-    set arrival $gate_arrival
-  }
-  puts [format "  %-50s gate and buffer %5.1f ps, clock pin at %6.1f ps for %6.1f ps, on %s" \
-    [$inst getName] $delay $arrival $goal [[$gate_pin getNet] getName]]
+  return $values
 }
+# Score a gate's registers: picoseconds outside the packer's range, then distance of the mean from
+# the target
+proc gate_target {inst} {
+  set targets {}
+  foreach net [tree_below [[$inst findITerm GCLK] getNet]] {
+    foreach sink [sinks_of $net] {
+      lappend targets [target_of [$sink getInst]]
+    }
+  }
+  return [expr {[llength $targets] ? [tcl::mathop::+ {*}$targets] / [llength $targets] : $::clock_target}]
+}
+proc gate_score {inst} {
+  set values [gate_arrivals $inst]
+  if {![llength $values]} {
+    return ""
+  }
+  set target [gate_target $inst]
+  set outside 0.0
+  foreach value $values {
+    set outside [expr {$outside + max($::clock_low - $value, $value - $::clock_high, 0)}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list $outside [expr {abs($mean - $target)}] $mean]
+}
+proc better {a b} {
+  return [expr {[lindex $a 0] < [lindex $b 0] - 0.01 || \
+    (abs([lindex $a 0] - [lindex $b 0]) <= 0.01 && [lindex $a 1] < [lindex $b 1])}]
+}
+# Hang a gate on a net, directly or through its delay buffer
+proc hang_gate {inst net delayed} {
+  set gate_pin [$inst findITerm CLK]
+  set buffer [[ord::get_db_block] findInst "[regsub -all {\W+} [$inst getName] _]_clock_delay"]
+  $gate_pin disconnect
+  if {!$delayed} {
+    if {$buffer ne "NULL"} {
+      set delay_net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delay_net
+    }
+    $gate_pin connect $net
+    return
+  }
+  if {$buffer eq "NULL"} {
+    set name "[regsub -all {\W+} [$inst getName] _]_clock_delay"
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY)] $name]
+    set delay_net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    $delay_net setSigType CLOCK
+    [$buffer findITerm Y] connect $delay_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $gate_pin connect [[$buffer findITerm Y] getNet]
+}
+set new_taps {}
+set delayed_gates {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![is_new $inst]} continue
+    estimate_parasitics -placement
+    set gate_pin [$inst findITerm CLK]
+    set delayed [dict exists $delayed_gates [$inst getName]]
+    set old [expr {$delayed ? [[[$block findInst "[regsub -all {\W+} [$inst getName] _]_clock_delay"] findITerm A] getNet] : [$gate_pin getNet]}]
+    set gate_arrival [clock_arrival $gate_pin]
+    set score [gate_score $inst]
+    if {$score eq "" || $gate_arrival eq ""} continue
+    set goal [expr {[gate_target $inst] - ([lindex $score 2] - $gate_arrival)}]
+    set candidates {}
+    foreach net $ungated_nets {
+      if {$net eq $old || ![dict exists $new_taps [$net getId]] || [dict get $new_taps [$net getId]] < $::env(ECO_TAPS_PER_NET)} {
+        lappend candidates $net
+      }
+    }
+    set best [list {*}$score $old $delayed]
+    set start_mean [lindex $score 2]
+    foreach entry [lrange [best_tap $inst $candidates $leaf_load $leaf_limit $goal $::env(ECO_GATE_REACH)] 0 1] {
+      foreach with_delay {0 1} {
+        set net [lindex $entry 1]
+        if {$net eq $old && $with_delay == $delayed} continue
+        hang_gate $inst $net $with_delay
+        estimate_parasitics -placement
+        set trial [gate_score $inst]
+        if {$trial ne "" && [better $trial $best]} {
+          set best [list {*}$trial $net $with_delay]
+        }
+      }
+    }
+    lassign $best outside offset mean chosen with_delay
+    hang_gate $inst $chosen $with_delay
+    if {$with_delay} {
+      dict set delayed_gates [$inst getName] 1
+    } else {
+      dict unset delayed_gates [$inst getName]
+    }
+    if {$chosen ne $old} {
+      dict incr leaf_load [$chosen getId]
+      dict incr leaf_load [$old getId] -1
+      dict incr new_taps [$chosen getId]
+      if {[dict exists $new_taps [$old getId]]} {
+        dict incr new_taps [$old getId] -1
+      }
+      incr moved
+    }
+    lappend clock_nets $old $chosen
+    puts [format "  pass %d  %-44s registers at %6.1f ps, were %6.1f ps, gate on %s%s" \
+      $pass [$inst getName] $mean $start_mean [$chosen getName] [expr {$with_delay ? " through a delay buffer" : ""}]]
+  }
+  step "clock: pass $pass moved $moved gates"
+}
+foreach name [dict keys $delayed_gates] {
+  set buffer [$block findInst "[regsub -all {\W+} $name _]_clock_delay"]
+  lappend clock_buffers $buffer
+  add_new $buffer
+}
+estimate_parasitics -placement
 
 # Scan enable
 
@@ -736,8 +1078,7 @@ puts [join $chain_report "\n"]
 step "scan: stitched"
 
 # Legalize the clock buffers
-detailed_placement
-check_placement
+eco_legalize_new
 
 # Timing on placement parasitics
 estimate_parasitics -placement
@@ -788,6 +1129,25 @@ set clock_report [list \
   [arrival_line "packer header bits, new" [arrivals $new_header]] \
   [format "  skew over both groups        %.1f ps" \
     [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]]]
+set packer_low [tcl::mathfunc::min {*}$packer_arrivals]
+set packer_high [tcl::mathfunc::max {*}$packer_arrivals]
+set outside_range 0
+foreach value $new_arrivals {
+  if {$value < $packer_low || $value > $packer_high} {
+    incr outside_range
+  }
+}
+lappend clock_report [format "  new registers outside the packer's range  %d of %d" $outside_range [llength $new_arrivals]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![is_new $inst]} continue
+  set cells {}
+  foreach net [tree_below [[$inst findITerm GCLK] getNet]] {
+    foreach sink [sinks_of $net] {
+      lappend cells [get_cells [[$sink getInst] getName]]
+    }
+  }
+  lappend clock_report [arrival_line "  behind [$inst getName]" [arrivals $cells]]
+}
 puts [join $clock_report "\n"]
 
 # Repair slew, setup and hold on the nets that the change touched, the frozen rest held
@@ -813,8 +1173,7 @@ foreach inst [$block getInsts] {
 }
 
 # Legalize the repair buffers
-detailed_placement
-check_placement
+eco_legalize_new
 global_connect
 check_supplies
 report_worst_slack -max
@@ -855,6 +1214,28 @@ foreach net [concat $clock_nets $scan_nets] {
     dict set reroute [$net getId] 1
   }
 }
+
+# Report where the change's cells, buffers included, ended, and lift the zone's blockages
+set placement_report [place_report $new_cells]
+lappend placement_report [bin_report]
+proc row_gap {inst} {
+  set box [$inst getBBox]
+  return [expr {max($::row_left - [$box xMin], [$box xMax] - $::row_right, \
+    $::row_bottom - [$box yMin], [$box yMax] - $::row_top, 0) / double($::micron)}]
+}
+set group_report [list "The transplanted cells by what they read and drive" {*}[eco_group_report $netlist_cells row_gap]]
+puts [join $group_report "\n"]
+foreach blockage $zone_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+check_placement
+
+# Take the wires off the frozen nets that cross a new cell on the lower layers as well
+set crossing [eco_crossing_nets $new_cells [split $::env(ECO_CROSSING_LAYERS)] $reroute]
+foreach id $crossing {
+  dict set reroute $id 1
+}
+step "route: [llength $crossing] frozen nets cross new cells on $::env(ECO_CROSSING_LAYERS)"
 set unwired 0
 foreach id [dict keys $reroute] {
   set net [odb::dbNet_getNet $block $id]
@@ -872,7 +1253,9 @@ set lines [list \
   {*}$placement_report \
   "clock buffers added  [llength $clock_buffers]" \
   "frozen cells resized [llength $resized], in place" \
-  "nets to route        [dict size $reroute], $unwired of them unwired" \
+  "nets to route        [dict size $reroute], $unwired of them unwired, [llength $crossing] of them for crossing new cells" \
+  "" \
+  {*}$group_report \
   "" \
   {*}$clock_report \
   "" \

@@ -220,6 +220,55 @@ if {[info exists frozen_block]} {
     puts [format "       ECO area density %.1f%% of %.1f um2" [expr {100.0 * $occupied / $area_size}] \
       [expr {$area_size / $micron / $micron}]]
   }
+
+  # Location rule: each cell of the change lies in the ECO area or inside the macro row's outline
+  # grown by ECO_ROW_REACH on every side, unless its name matches a listed exception
+  set reach [expr {round($::env(ECO_ROW_REACH) * $micron)}]
+  set row_box ""
+  foreach bank $banks {
+    set box [[lindex $bank 1] getBBox]
+    if {$row_box eq ""} {
+      set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $row_box x1 y1 x2 y2
+    set row_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+  lassign $row_box row_x1 row_y1 row_x2 row_y2
+  set exceptions [split [string trim $::env(ECO_LOCATION_EXCEPTIONS)]]
+  set beside 0
+  set excepted 0
+  set away {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || $eco_box eq ""} continue
+    if {[dict exists $frozen_names [$inst getName]]} continue
+    set box [$inst getBBox]
+    set in_area [expr {[$box xMin] >= [$eco_box xMin] && [$box xMax] <= [$eco_box xMax] \
+      && [$box yMin] >= [$eco_box yMin] && [$box yMax] <= [$eco_box yMax]}]
+    set gap [expr {max($row_x1 - [$box xMin], [$box xMax] - $row_x2, $row_y1 - [$box yMin], [$box yMax] - $row_y2, 0)}]
+    if {$in_area || $gap <= $reach} {
+      incr beside
+      continue
+    }
+    set listed 0
+    foreach pattern $exceptions {
+      if {[string match $pattern [$inst getName]]} {
+        set listed 1
+      }
+    }
+    if {$listed} {
+      incr excepted
+    } else {
+      lappend away [list [um $gap] [$inst getName]]
+    }
+  }
+  set away [lsort -real -index 0 -decreasing $away]
+  foreach entry [lrange $away 0 4] {
+    puts [format "       away from the banks: %s, %.2f um from the macro row" [lindex $entry 1] [lindex $entry 0]]
+  }
+  judge "change beside the banks" "$beside of $added, [llength $away] away" \
+    "in the ECO area or within $::env(ECO_ROW_REACH) um of the macro row, $excepted listed" [expr {$added > 0 && ![llength $away]}]
 }
 
 # Rebuild the reserved M6 bands from the track grid

@@ -72,18 +72,21 @@ eco-equiv: eco-netlist
 	  python3 $(FMT_ROOT)/eco/eco_equiv.py --gold $(ECO_RESULTS)/1_2_yosys.v --gate $(ECO_RESULTS)/eco_netlist.v \
 	  --liberty $(ECO_LIBERTY) --work $(ECO_OBJECTS)/eco_equiv
 
-# Place, clock, stitch and repair the change on the frozen layout, every frozen cell locked, then
-# route the whole slice again from that placement and finish it with the slice's own stages
-.PHONY: eco-layout eco-grt eco-route eco-setup eco-unbound eco-final eco-compare eco-final-equiv eco-views
+# Place, clock, stitch and repair the change beside the banks on the frozen layout, every frozen
+# cell locked, then route only the nets that it touched, every other wire held, and finish it with
+# the slice's own stages
+.PHONY: eco-layout eco-grt eco-route eco-setup eco-hold eco-unbound eco-final eco-compare eco-final-equiv eco-views
 
 # Run an ECO stage: name, script, input database, further settings
 eco_stage = $(STAGE) $(ECO_RESULTS)/$(1).stamp \
-  $(ECO_CONFIG) $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl $(FMT_ROOT)/eco/eco_common.tcl $(2) \
+  $(ECO_CONFIG) $(FMT_ROOT)/eco/layout.mk $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl \
+  $(FMT_ROOT)/eco/eco_common.tcl $(2) \
   $(ECO_RESULTS)/$(3) -- \
   $(ORFS) DESIGN_CONFIG=$(ECO_CONFIG) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(1) $(4)
 
+# The netlist difference's report names the frozen registers whose loads the change moved.
 eco-layout: eco-netlist
-	@$(call eco_stage,eco_layout,$(FMT_ROOT)/eco/eco_layout.tcl,eco_netlist.odb)
+	@$(call eco_stage,eco_layout,$(FMT_ROOT)/eco/eco_layout.tcl,eco_netlist.odb $(ECO_REPORTS)/eco_diff.rpt,ECO_DIFF_REPORT=$(ECO_REPORTS)/eco_diff.rpt)
 
 # The frozen slice's abstract bounds the rerouted wires.
 ECO_FROZEN_LEF ?= $(SLICE_VIEWS)/fmt_slice.lef
@@ -92,7 +95,7 @@ eco-grt: eco-layout slice-final-views
 	@$(call eco_stage,5_1_grt,$(FMT_ROOT)/eco/eco_grt.tcl,eco_layout.odb $(ECO_FROZEN_LEF),ECO_FROZEN_LEF=$(ECO_FROZEN_LEF))
 
 eco-route: eco-grt
-	@$(call eco_stage,5_2_route,$(FLOW_DIR)/fmt_slice/route.tcl,5_1_grt.odb)
+	@$(call eco_stage,5_2_route,$(FMT_ROOT)/eco/eco_route.tcl,5_1_grt.odb)
 
 eco-setup: eco-route
 	@$(call eco_stage,5_3_setup,$(FLOW_DIR)/fmt_slice/route_setup.tcl,5_2_route.odb)
@@ -101,8 +104,17 @@ eco-setup: eco-route
 ECO_FINAL = $(ECO_WORK)/final
 ECO_VIEWS = $(ECO_WORK)/views
 
-eco-unbound: eco-setup
-	@$(call eco_stage,5_4_unbound,$(FMT_ROOT)/eco/eco_unbound.tcl,5_3_setup.odb)
+# Repair setup (by sizing the change's cells) and hold on the routed slice, and route what moved,
+# every other wire held
+# The hold margin clears the frozen slice's hold at FF (14.3 ps in the release 1.0 run) with 1.7 ps
+# to spare, since the flow's extraction and sign-off's agree within 0.1 ps on the frozen slice.
+ECO_ROUTED_SETUP_MARGIN ?= 3
+ECO_ROUTED_HOLD_MARGIN ?= 16
+eco-hold: eco-setup
+	@$(call eco_stage,5_3_hold,$(FMT_ROOT)/eco/eco_hold.tcl,5_3_setup.odb,ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_ROUTED_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN))
+
+eco-unbound: eco-hold
+	@$(call eco_stage,5_4_unbound,$(FMT_ROOT)/eco/eco_unbound.tcl,5_3_hold.odb)
 
 eco-final: eco-unbound
 	@$(call eco_stage,6_final,$(FLOW_DIR)/finish.tcl,5_4_unbound.odb,ROUTED_STAGE=5_4_unbound)
@@ -132,3 +144,13 @@ eco-views: eco-final
 eco-routed-picture: eco-final
 	klayout -zz -rd gds=$(ECO_FINAL)/6_final.gds \
 	  -rd png=$(FMT_ROOT)/runs/fmt_slice_eco_routed.png -rd width=400 -rd height=480 -r $(FLOW_DIR)/routed_picture.py
+
+# Picture of the final ECO slice with the change's cells marked, and the zone of the location rule
+ECO_ROW_REACH_UM := $(shell sed -n 's/^export ECO_ROW_REACH = *//p' $(FMT_ROOT)/eco/layout.mk)
+.PHONY: eco-marked-picture
+eco-marked-picture: eco-final
+	@mkdir -p $(ECO_WORK)/picture
+	PICTURE_DB=$(ECO_FINAL)/6_final.odb PICTURE_FROZEN_DB=$(ECO_FROZEN_DB) PICTURE_BOXES=$(ECO_WORK)/picture/boxes.txt \
+	  openroad -exit -no_init -no_splash $(FLOW_DIR)/eco_picture.tcl
+	klayout -zz -rd boxes=$(ECO_WORK)/picture/boxes.txt -rd reach=$(ECO_ROW_REACH_UM) \
+	  -rd png=$(FMT_ROOT)/runs/fmt_slice_eco_marked.png -rd width=400 -rd height=480 -r $(FLOW_DIR)/eco_picture.py

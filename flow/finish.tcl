@@ -11,12 +11,19 @@ if {[info exists ::env(ROUTED_STAGE)]} {
 set ::clock_tree_built 1
 read_constraints
 
-# Cells that an ECO kept locked through its routing are placed again
+# Fix the tap and edge cells, and place again the cells that an ECO kept locked through its routing
+# The tap cells come locked from their insertion and stay fixed in the final database, so that a
+# later change can move none of them.
+set fixed 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
+puts "tap and edge cells fixed: $fixed"
 
 # Fill every gap in the rows
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
