@@ -1,6 +1,32 @@
 Release notes
 =============
 
+Release 1.1, in progress
+------------------------
+
+Release 1.1 is not signed off, and release 1.0 stays the release: its commit,
+0d09817, keeps building it with ``make handoff``. Release 1.1 carries the same
+change with the same function, patches and tests, laid out again on the frozen
+slice (Specification, Location of the change):
+
+- Every cell of the change lies in the ECO area or within 15 um of the macro
+  row, a rule that the ECO slice's floorplan check judges.
+- Only the nets whose pins changed, the new nets and the frozen nets whose
+  wires cross a new cell are routed again; every other wire is held.
+- New clock gates hang by measured arrival on the ungated tree, and registers
+  that take over a frozen register's loads are aimed at its arrival.
+- The finish stage leaves the tap and edge cells fixed at both levels.
+
+On the working build at the commit that records it (change beside the banks
+record), the change meets the location rule (3,645 of 3,645 cells),
+``nets_rerouted`` is 5,438 (21,690 for release 1.0), and the ECO slice passes
+the frozen check, equivalence, clocks and every function check, but fails
+routing and DRC (spacing between rerouted and held wires), slew on the new
+scan-enable pins, setup by 5.3 ps, and the new hold goal (+9.95 ps at FF
+against the frozen +14.3 ps). These stand in ``signoff/pending``. The top with
+this ECO slice, flat timing with it and the views were not run, and no clean
+release run was made. Release 1.0's figures below are unchanged.
+
 Release 1.0
 -----------
 

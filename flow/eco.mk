@@ -104,17 +104,19 @@ eco-setup: eco-route
 ECO_FINAL = $(ECO_WORK)/final
 ECO_VIEWS = $(ECO_WORK)/views
 
-# Repair setup (by sizing the change's cells) and hold on the routed slice, and route what moved,
-# every other wire held
+# Timing repair on the routed slice: retap a clock gate or new register that launches a short
+# path, repair hold, and route what moved, every other wire held
 # The hold margin clears the frozen slice's hold at FF (14.3 ps in the release 1.0 run) with 1.7 ps
 # to spare, since the flow's extraction and sign-off's agree within 0.1 ps on the frozen slice.
+# The stage is not in the chain yet: its first whole run did not finish (change beside the banks
+# record), so the unbound stage still starts from the setup stage.
 ECO_ROUTED_SETUP_MARGIN ?= 3
 ECO_ROUTED_HOLD_MARGIN ?= 16
 eco-hold: eco-setup
 	@$(call eco_stage,5_3_hold,$(FMT_ROOT)/eco/eco_hold.tcl,5_3_setup.odb,ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_ROUTED_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN))
 
-eco-unbound: eco-hold
-	@$(call eco_stage,5_4_unbound,$(FMT_ROOT)/eco/eco_unbound.tcl,5_3_hold.odb)
+eco-unbound: eco-setup
+	@$(call eco_stage,5_4_unbound,$(FMT_ROOT)/eco/eco_unbound.tcl,5_3_setup.odb)
 
 eco-final: eco-unbound
 	@$(call eco_stage,6_final,$(FLOW_DIR)/finish.tcl,5_4_unbound.odb,ROUTED_STAGE=5_4_unbound)

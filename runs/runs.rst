@@ -338,3 +338,23 @@ abstract SRAM model and are estimates.
      - not applicable
      - not applicable
      - release_signoff.rst
+   * - change beside the banks, first attempt (working build)
+     - fmt_slice_eco
+     - full sign-off (FAIL: routing, drc, electrical, slack)
+     - -5.3
+     - -5.3
+     - +9.95 (FF)
+     - 0 (global route of the open nets)
+     - 126 in the kit's deck
+     - 12,989 die
+     - eco_beside_banks.rst
+   * - frozen levels at the same commit (working build)
+     - fmt_slice and alstonite_fmt
+     - full sign-off (PASS, PASS), flat timing (PASS)
+     - slice +12.6, top +66.6, flat +6.5
+     - 0
+     - slice +14.3, top +8.4, flat +8.4 (FF)
+     - 0
+     - 0
+     - 12,989 and 72,772 die
+     - eco_beside_banks.rst

@@ -30,6 +30,21 @@ um, the top at 274.752 x 264.864 um, both goals in the locked limits.
 
 All figures below come from that run.
 
+Release 1.1 is in progress and not signed off, so release 1.0 stays the
+release, built from commit 0d09817. Release 1.1 lays the same change beside
+the banks and routes only the nets that it touches, every other wire of the
+frozen slice held (`runs/eco_beside_banks.rst`). On the working build at the
+commit that records it, every one of the change's 3,645 cells lies within
+15 um of the macro row (the location rule, which the floorplan check now
+judges; it fails on release 1.0's change with 72 of 3,703), sign-off reroutes
+5,438 of the slice's nets (21,690 in 1.0), and the frozen check and the
+equivalence proof pass. The same run fails sign-off on routing and DRC
+(spacing between the rerouted and the held wires), slew on the new scan-enable
+pins, setup (-5.3 ps) and the new hold goal (+9.95 ps at FF against +14.3 ps);
+these are listed in `signoff/pending`. The top with this ECO slice was not
+run. The sources at this commit therefore build that attempt, not release
+1.0, with `make handoff`.
+
 | Target | Limit | Frozen design | With the change | Run |
 |---|---|---|---|---|
 | Outline | slice 12,990 um2, top 72,772 um2 (goals) | 12,989 and 72,772 um2 | same | sign-off |
@@ -57,12 +72,16 @@ estimates, and so is the power that the IR drop rests on (2.5 mW a bank).
 
 ## Known weaknesses
 
-- The change's cells do not lie in the ECO area. It has 400 um2 of cells against the area's 319 um2, so they are placed beside select and the sorter, up to 54 um from the area (`runs/eco_layout.rst`). Every signal and clock wire of the slice is routed again from the kept placement, inside the frozen abstract.
-- The change's registers are clocked at 283 to 405 ps against the packer's 281 to 318 ps (placement estimate), because the lookup gate's 16 register groups each have a buffer of their own.
-- The slice with the change keeps +11.4 ps of hold at FF against the frozen slice's +14.3 ps: after the slice is routed again, only the change's nets are repaired, and the frozen paths keep their cells.
+- Release 1.0's change does not lie beside the banks: 3 of its 3,734 cells are in the ECO area and the rest up to 54 um from it, beside select and the sorter, and every signal and clock wire of its slice is routed again (`runs/eco_layout.rst`). It stays open under `eco_location` in `signoff/pending` until release 1.1 lands.
+- The change beside the banks (release 1.1, not signed off) holds the frozen wires as special nets through routing. The detailed router then does not hold the rerouted wires to the corner-spacing and end-of-line rules against them: sign-off and the kit's deck find 126 spacing errors that the router did not report (`runs/eco_beside_banks.rst`).
+- In that attempt the new scan-enable pins hang on frozen scan-enable nets whose buffers lie below the zone, and 294 pins exceed the 320 ps slew limit at SS.
+- In that attempt the registers that took over select's count register's loads are clocked at 306.5 ps against select's 290.5 ps, and the frozen path from them to `u_packer.close_length[6]` misses setup by 5.3 ps. Hold at FF is +9.95 ps against the frozen slice's +14.3 ps. The routed repair stage that addresses both (`make eco-hold`) is not in the chain: its first run did not finish, after two detailed-route restarts on frozen pins with no access point (DRT-1231).
+- In that attempt 28 of the 344 new registers are clocked outside the packer's range at placement (11 once routed, up to 2 ps after it).
+- The setup stage's threshold swaps act on frozen cells too (309 resized in that attempt, each in its own footprint).
+- `duplicates` finds code repeated by the change beside the banks: `split_cells` repeats `split_sinks` in `eco/eco_layout.tcl`, `tree_below` in `eco/eco_common.tcl` repeats the tree walk of `flow/fmt_slice/cts.tcl`, and `eco/eco_route.tcl` repeats the marker count of `flow/common.tcl`. They stay until the layout is run again, since merging them changes the scripts that the recorded attempt ran.
 - A slice view holds one clock-to-output arc for the early and the late analysis, and the top's constraints derate it by 0.89 in the early analysis. In the release run the views agree with flat timing within 2.7 ps at every port group, but this rests on that fixed derate (`runs/fmt_slice_views.rst`).
 - Flat timing is the only check that sees a slew or capacitance limit inside a slice driven from the top: each level's sign-off stops at the other's boundary. The slice views now carry each input's slew limit, and the top's flow repairs to it (`runs/fmt_slice_views.rst`).
-- The finish stage places again every cell that an ECO kept locked, so the frozen levels' tap and edge cells are placed, not fixed, in their final databases (their locations are the third clean run's; `runs/release_signoff.rst`).
+- Release 1.0's final databases hold the tap and edge cells placed, not fixed; the finish stage now fixes them at both levels (at this commit's frozen build, sign-off passes with them fixed: `fmt_slice` 29 passed, `alstonite_fmt` 30).
 - In `shift` the resolved hand-off constraints take their reference register from OpenSTA's stock handling of clock gates, which clocks only the ungated registers.
 - The top's IR drop holds only for the bump pattern of `flow/alstonite_fmt/bumps.py`.
 - A rebuild repeats the layout and timing exactly, but the slice's databases from global route on differ in bytes (pin-access numbering), and the SPEF and GDS carry timestamps (`runs/fmt_slice_repeatability.rst`).
@@ -79,8 +98,9 @@ sign-off command `signoff`, which judges every level.
 | `make test` | the landing tests: model, vectors, bump points, the testbench with coverage and mutants at both levels, latency, four-state check, the slice through global placement with its floorplan and scan checks, and the early sign-off run of each level |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make signoff` | the frozen levels and then the levels with the change, all four sign-off runs and the own checks of both, with a summary in `build/signoff/summary.txt` |
-| `make` or `make handoff` | release 1.0 (the design with the change) and its views in `build/handoff`, labelled, with constraints by level, mode and corner checked against the flow's |
+| `make` or `make handoff` | the design with the change and its views in `build/handoff`, labelled, with constraints by level, mode and corner checked against the flow's (release 1.0 at commit 0d09817; at this commit the release 1.1 attempt) |
 | `make eco-src`, `make eco-equiv`, `make eco-views`, `make eco-top-final` | the change: patched sources, the netlist transplant onto the routed slice with its proof, the ECO slice to GDS and views, and the top with the ECO slice |
+| `make eco-marked-picture`, `make eco-hold` | the ECO slice's picture with the change's cells marked; the routed repair stage, not yet in the chain |
 
 `build/` holds every result and is never committed. A stage reruns only when
 the content of its inputs changes.
