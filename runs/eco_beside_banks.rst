@@ -151,6 +151,9 @@ floorplan check were not run; the floorplan check passes on the final ECO
 slice (3,645 of 3,645 cells beside the banks). No clean release run was made,
 so no wall time of a whole ``make signoff`` is recorded for release 1.1.
 
+The landing tests (``.ci/run`` in a fresh clone at ad1106d, with an empty
+``HOME`` and the locked limits beside the clone) passed 18 of 18.
+
 The frozen levels at this commit
 --------------------------------
 

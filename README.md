@@ -28,8 +28,6 @@ laid onto the frozen routed slice by the scripts in `eco/`
 (`runs/eco_layout.rst`). Both outlines are fixed: the slice at 103.68 x 125.28
 um, the top at 274.752 x 264.864 um, both goals in the locked limits.
 
-All figures below come from that run.
-
 Release 1.1 is in progress and not signed off, so release 1.0 stays the
 release, built from commit 0d09817. Release 1.1 lays the same change beside
 the banks and routes only the nets that it touches, every other wire of the
@@ -44,6 +42,8 @@ pins, setup (-5.3 ps) and the new hold goal (+9.95 ps at FF against +14.3 ps);
 these are listed in `signoff/pending`. The top with this ECO slice was not
 run. The sources at this commit therefore build that attempt, not release
 1.0, with `make handoff`.
+
+The table gives release 1.0's figures, all from its release run.
 
 | Target | Limit | Frozen design | With the change | Run |
 |---|---|---|---|---|
