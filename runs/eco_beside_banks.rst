@@ -134,6 +134,14 @@ routing again each time, at about 7 minutes an iteration. It was stopped
 unfinished after about 40 minutes. It is not in the chain: the run of this
 record goes from the setup stage to the finish stage.
 
+A plain detailed route over the attempt's routed slice (scratch run, every
+net a plain net, the stock ``detailed_route`` on ``5_2_route.odb``) found 1,109
+violations in its first iteration and 1,107 in its second, and then stopped on
+``u_select.sel_cand[205]/D`` with no access point (DRT-1231), the same pin as
+the routed repair stage. So the spacing errors are not left to a repair pass
+as they stand, and the pin access of that flop, on a net that the change
+rerouted, is a second cause to trace.
+
 Sign-off of the attempt
 -----------------------
 
