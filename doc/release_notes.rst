@@ -12,20 +12,27 @@ slice (Specification, Location of the change):
 - Every cell of the change lies in the ECO area or within 15 um of the macro
   row, a rule that the ECO slice's floorplan check judges.
 - Only the nets whose pins changed, the new nets and the frozen nets whose
-  wires cross a new cell are routed again; every other wire is held.
+  wires cross a new cell are routed again. Global routing holds every other
+  wire; the detailed router keeps it as initial routing and moves a frozen
+  wire only where a spacing rule needs it.
 - New clock gates hang by measured arrival on the ungated tree, and registers
-  that take over a frozen register's loads are aimed at its arrival.
+  that take over a frozen register's loads are aimed at its arrival. The new
+  scan-enable pins hang on buffers of their own in the zone.
+- A routed repair stage sizes new registers, retaps a gate, buffers the
+  change's loads off a frozen net over the slew limit and repairs hold on the
+  extracted slice.
 - The finish stage leaves the tap and edge cells fixed at both levels.
 
-On the working build at the commit that records it (change beside the banks
-record), the change meets the location rule (3,645 of 3,645 cells),
-``nets_rerouted`` is 5,438 (21,690 for release 1.0), and the ECO slice passes
-the frozen check, equivalence, clocks and every function check, but fails
-routing and DRC (spacing between rerouted and held wires), slew on the new
-scan-enable pins, setup by 5.3 ps, and the new hold goal (+9.95 ps at FF
-against the frozen +14.3 ps). These stand in ``signoff/pending``. The top with
-this ECO slice, flat timing with it and the views were not run, and no clean
-release run was made. Release 1.0's figures below are unchanged.
+On the working build at the commit that records the second run (change
+beside the banks record), the ECO slice has 0 router violations and 0 DRC
+errors, no pin over its slew limit, hold at FF +15.4 ps against the frozen
+slice's +14.3 ps and 5,998 nets rerouted (21,690 for release 1.0), and passes
+the frozen check and equivalence. It misses setup by 3.4 ps at SS on one
+endpoint (``signoff/pending``), and the location rule by one hold buffer
+31.6 um below the macro row (3,664 of 3,671 cells beside the banks, 6
+excepted). The top with this ECO slice, flat timing with it and the views
+were not run, and no clean release run was made. Release 1.0's figures below
+are unchanged.
 
 Release 1.0
 -----------

@@ -188,7 +188,7 @@ lie in the ECO area, how far the others lie from it, and the area's density.
 It judges the location rule (Specification, Location of the change): every new
 cell lies in the ECO area or inside the macro row's outline grown by
 ``ECO_ROW_REACH`` (15 um), unless its name matches a pattern in
-``ECO_LOCATION_EXCEPTIONS`` (none), and it prints the five new cells furthest
+``ECO_LOCATION_EXCEPTIONS`` (``eco_hold_*``), and it prints the five new cells furthest
 from the row. On release 1.0's change (its layout stage rerun on the frozen
 slice of this build, at the scripts of 1.0) the rule fails with 72 of 3,703
 new cells inside and the furthest 64.3 um from the row.

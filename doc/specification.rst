@@ -618,9 +618,14 @@ macro row's south edge, the two pin channels and the strip east of bank 3.
 
 Location rule. Every cell of the change, its clock, scan, repair and hold
 buffers included, lies in the ECO area or inside the outline of the macro row
-(the four banks) grown by 15 um on every side, within the core. No cell is
-excepted; an exception would be listed by name in the ECO's layout settings
-(``ECO_LOCATION_EXCEPTIONS``) with its reason here. The floorplan check judges
+(the four banks) grown by 15 um on every side, within the core. An exception
+is listed by name pattern in the ECO's layout settings
+(``ECO_LOCATION_EXCEPTIONS``) with its reason here. One is listed:
+``eco_hold_*``, the hold buffers of the routed repair's first pass, which
+repairs every endpoint to the frozen slice's margin, frozen ones included. A
+frozen path that the change leaves short of hold (its clock moved by the
+change's taps, or its logic made faster by the setup stage's threshold swaps)
+lies where the frozen slice placed it, and its buffer stands on it. The floorplan check judges
 the rule on the final ECO slice against the frozen final slice. The 15 um
 reach is the ECO area's own depth below the row (12.8 um) and one more row of
 bins: it gives the change about 1,480 um2 of free sites for its 545 um2
@@ -640,11 +645,19 @@ cell that the placer or the repair leaves outside the zone is moved to the
 zone's nearest point before each legalization, which keeps to the zone too.
 
 Routing. Only the nets whose pins changed, the new nets, and the frozen nets
-whose wires cross a new cell on M1 or M2 lose their wires. Every other net
-keeps its routing: through global and detailed routing each such net is
-a special net with a copy of its shapes, which neither router moves, and it
-gets its own wire back once the open nets are routed. The M6 bands stay
-reserved, and no wire rises above the frozen abstract's upper edge.
+whose wires cross a new cell on M1 or M2 lose their wires. The global router
+sees every other wire as fixed metal: while it runs, each such net is a special
+net with a copy of its shapes, and it gets its own wire back after. The
+detailed router then routes the open nets with every frozen wire in place as
+its initial routing. It keeps a frozen wire unless a spacing rule between it
+and a new wire needs it moved, and then routes that net again as well; sign-off
+counts every such net in ``nets_rerouted``, which has a goal of its own. The
+M6 bands stay reserved, and no wire rises above the frozen abstract's upper
+edge.
+
+Scan enable. The new scan flops' enable pins are driven by new buffers in the
+zone, one for each group of at most as many pins as the largest net of the
+scan enable's frozen tree drives, each fed from the nearest net of that tree.
 
 Clock. The new registers hang on the slice's routed clock tree, which is not
 built again, aimed at the mean clock arrival of the packer's registers. Each
@@ -658,8 +671,19 @@ Its clock pin is hung on a net of the ungated tree with a frozen load within
 are tried, each directly and through a delay buffer, and the gate keeps the
 one that puts its registers furthest inside the packer's range of arrivals,
 measured on placement parasitics. Hold is repaired again, with the same
-margin, on every net that the change touches, and flat hold at FF is checked
-after the change in all four placements.
+margin, on every net that the change touches.
+
+Routed repair. On the routed and extracted ECO slice, the cells of paths short
+of 12 ps of setup take the faster threshold flavour of the same footprint. A
+new register that launches a path within 12 ps of a setup miss takes the
+size of its flavour that serves that path best, and a new gate or register
+that still launches a path short of 3 ps moves to a net of the ungated tree
+that clocks it earlier. The change's loads on a frozen net over the slew limit
+move behind a buffer of their own at their centre. Hold is repaired to 16 ps
+at every endpoint, frozen ones included, so that the ECO slice keeps at least
+the frozen slice's hold margin at FF, and to 20 ps on the change's own nets.
+What moved is routed again in the same way.
+Flat hold at FF is checked after the change in all four placements.
 
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

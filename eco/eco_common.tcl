@@ -406,20 +406,71 @@ proc eco_group_report {cells gap_of} {
   return $lines
 }
 
-# Route the open nets in detail, the held nets special
-# The router takes the access points that pin_access found with every net plain; left to find them
-# again with the held nets special, it routed clean and then crashed writing them back
-# (dbITerm::setAccessPoint). A pin that it cannot reach (DRT-1231) has held wires in the way: the
-# held nets of that cell lose their wires too, global routing runs again for every open net, and
-# the detailed routing with it, three attempts in all. held_var names the held nets' dictionary.
-proc eco_route_open {route_args held_var} {
-  upvar #0 $held_var held
+# Route the open nets globally with every other wire held
+# The global router counts only special wires and blockages as used, so the frozen wires are held
+# as special nets while it runs and get their wires back after. The open nets keep their guides.
+# The pins' access points are found first, with every net still plain: with the held nets special,
+# the pin access step crashed writing its access points back to the database
+# (dbITerm::setAccessPoint), and without access points global routing left the bank and port pins
+# outside the guides (DRT-0215, DRT-0218).
+proc eco_global_route {args} {
   set block [ord::get_db_block]
+  pin_access
+  set held [eco_hold_wires [$block getNets]]
+  set open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      incr open
+    }
+  }
+  puts "eco: $open nets to route around the held wires"
+  global_route {*}$args
+  eco_release_wires $held
+}
+
+# Route the open nets in detail, the frozen wires in place as the router's initial routing
+# The router routes the nets that have no wire and keeps every other net's wire, except where a rule
+# between the two needs a frozen wire moved: then it rips up and routes again the nets near the
+# violation, frozen ones included. Held as special nets instead, as in the first attempt, the frozen
+# wires were not checked against the new ones for corner spacing and end-of-line rules: sign-off's
+# router check found 418 violations and the deck 126 where the router had reported none.
+# The router can stop with DRT-1231, a pin without an access point, on a net that it did not
+# route. That pin's net then loses its wire too (or, if it has none, the other nets of its cell), and
+# the open nets are routed globally again, up to three times. Run after run, the same pin stops the
+# router at the same point, 35 minutes in.
+# Take the tree's non-default rule (double spacing) off the clock nets that keep their wires, and
+# give it back
+# Read back as initial routing, their vias onto the sinks' pins lie closer to the supply rails than
+# the rule's spacing, as every tree's do, and the detailed router flagged 575 such spacings on M1
+# and M2 that it could not repair; sign-off passes the same wires in the frozen slice. The rules
+# come off before the session's first pin access, since the router keeps the design that it read
+# then: taken off later, they still held (173 such spacings again on M1).
+proc eco_drop_rules {} {
+  set rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+    dict set rules [$net getId] $rule
+    $net setNonDefaultRule NULL
+  }
+  puts "eco: [dict size $rules] routed clock nets without their non-default rule while routing"
+  return $rules
+}
+proc eco_restore_rules {rules} {
+  dict for {id rule} $rules {
+    [odb::dbNet_getNet [ord::get_db_block] $id] setNonDefaultRule $rule
+  }
+}
+
+proc eco_route_open {route_args} {
+  set block [ord::get_db_block]
+  set rules [eco_drop_rules]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args -no_pin_access} message]
+    set failed [catch {detailed_route {*}$route_args} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
+      eco_restore_rules $rules
       return
     }
     if {![regexp {DRT-1231} $message] || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
@@ -429,12 +480,15 @@ proc eco_route_open {route_args held_var} {
     if {$inst eq "NULL"} {
       error $message
     }
+    # The pin's own net first; if that has no wire, the other nets of its cell
     set freed 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![dict exists $held [$net getId]]} continue
-      eco_release_wires [dict create [$net getId] [dict get $held [$net getId]]]
-      dict unset held [$net getId]
+    set pin [$inst findITerm [lindex [split $pin_name /] end]]
+    set nets [list [$pin getNet]]
+    if {[$pin getNet] eq "NULL" || [[$pin getNet] getWire] eq "NULL"} {
+      set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+    }
+    foreach net $nets {
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       incr freed
       puts "eco: DRT-1231 at $pin_name, wire taken off [$net getName]"
@@ -442,7 +496,7 @@ proc eco_route_open {route_args held_var} {
     if {!$freed} {
       error $message
     }
-    global_route
+    eco_global_route
   }
   error "detailed routing still fails after three attempts"
 }

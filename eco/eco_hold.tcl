@@ -1,4 +1,4 @@
-# ECO timing repair on the routed slice, every other wire held
+# ECO timing repair on the routed slice, every other wire in place
 
 source $::env(FMT_FLOW)/common.tcl
 source $::env(ECO_SCRIPTS)/eco_common.tcl
@@ -39,12 +39,56 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 
-# Clock earlier each new gate or new register that launches a path short of ECO_ROUTED_SETUP_MARGIN
+# Size up each new register that launches a path short of ECO_SIZE_SETUP_MARGIN
 # Once routed, the frozen path from the threshold stage's count register through the packer's logic
-# to close_length[6] missed setup by 5 ps after the threshold swaps: the new register drives the
-# frozen buffer that select's count register drove, from a clock 17 ps later. Sizing the change's
-# cells found nothing to gain. The gate or register moves to the net of the ungated tree in reach
-# whose arrival lies nearest that much earlier, never later; both nets are routed again below.
+# to close_length[6] missed setup by 5 to 6 ps after the threshold swaps: the new register drives
+# the frozen logic that select's count register drove, from a clock up to 17 ps later, and its
+# SDFHx1 takes 91 ps from clock to output at SS. Each size of the register's own flavour is tried
+# on the extracted wires, the register keeps the one that gives its output the best slack, and it
+# is legalized and its nets routed again below. Sized only below 3 ps on this estimate, the first
+# count register's path gained 3 ps, and the second's came out at -3.4 ps in sign-off.
+# The paths are read first, since a path found before a cell is replaced is no longer valid after.
+set sized {}
+set starts {}
+foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SIZE_SETUP_MARGIN) -group_path_count 200 -endpoint_path_count 20] {
+  set start [get_property $path startpoint]
+  if {[catch {sta::sta_to_db_pin $start} start_pin] || $start_pin eq "NULL"} continue
+  set name [[$start_pin getInst] getName]
+  if {[dict exists $change $name]} {
+    dict set starts $name $start
+  }
+}
+dict for {name start} $starts {
+  set inst [$block findInst $name]
+  set first [[$inst getMaster] getName]
+  if {![regexp {^(SDFH)x[0-9]+(_ASAP7_75t_[A-Z]+)$} $first -> base flavour]} continue
+  set cell [get_cells -of_objects $start]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set best [list [get_property $output slack_max] $first]
+  foreach size {1 2 3 4} {
+    set lib_cell [get_lib_cells -quiet */${base}x${size}${flavour}]
+    if {![llength $lib_cell]} continue
+    replace_cell $cell [lindex $lib_cell 0]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set slack [get_property $output slack_max]
+    if {$slack > [lindex $best 0]} {
+      set best [list $slack [get_full_name [lindex $lib_cell 0]]]
+    }
+  }
+  set keep [lindex [split [lindex $best 1] /] end]
+  replace_cell $cell [lindex [get_lib_cells */$keep] 0]
+  if {$keep ne $first} {
+    $inst setPlacementStatus PLACED
+    lappend sized $inst
+    puts [format "eco_hold: %s sized from %s to %s, %.1f ps at its output" $name $first $keep [lindex $best 0]]
+  }
+}
+report_worst_slack -max
+
+# Clock earlier each new gate or new register that still launches a path short of
+# ECO_ROUTED_SETUP_MARGIN
+# The gate or register moves to the net of the ungated tree in reach whose arrival lies nearest
+# that much earlier, never later; both nets are routed again below.
 proc pin_arrival {iterm} {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
@@ -124,8 +168,69 @@ dict for {name need} $short {
   lappend retapped $gate
   puts [format "eco_hold: %s moved from %.1f ps to %s at %.1f ps, %.1f ps short" $name $now [$net getName] $arrival $need]
 }
-set sized {}
 report_worst_slack -max
+
+# Give the change's loads on a frozen net over the slew limit a buffer of their own
+# Routed, net285, an input buffer's net with 56 frozen loads below the zone, came out at 361 ps
+# against the 320 ps limit at SS once the change had hung four loads in the zone on it. The
+# change's loads on such a net move behind a new buffer at their centre, which lies in the zone,
+# so that the frozen driver keeps the load that it had in the frozen slice.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_log [utl::teeStringEnd]
+set slew_nets {}
+foreach line [split $slew_log "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name term]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "the slew report names $inst_name, which the database does not hold"
+  }
+  set net [[$inst findITerm $term] getNet]
+  if {$net ne "NULL"} {
+    dict set slew_nets [$net getId] $net
+  }
+}
+puts "eco_hold: [dict size $slew_nets] nets over the slew limit"
+set slew_buffers 0
+dict for {id net} $slew_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $change [[$driver getInst] getName]]} continue
+  set new_loads {}
+  set frozen_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $change [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    } else {
+      incr frozen_loads
+    }
+  }
+  if {![llength $new_loads] || !$frozen_loads} continue
+  set x 0
+  set y 0
+  foreach iterm $new_loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set name "slew_buffer_$slew_buffers"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)] $name]
+  set buffered [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  $buffer setLocation [expr {$x / [llength $new_loads]}] [expr {$y / [llength $new_loads]}]
+  $buffer setPlacementStatus PLACED
+  incr slew_buffers
+  puts "eco_hold: $name takes [llength $new_loads] of the change's loads off [$net getName], $frozen_loads frozen loads left"
+}
+puts "eco_hold: $slew_buffers buffers for the change's loads on nets over the slew limit"
 
 # Repair hold to ECO_ROUTED_HOLD_MARGIN, setup kept
 # Routed, the change loads the frozen leaves that its registers hang on, and the threshold swaps of
@@ -134,6 +239,58 @@ report_worst_slack -max
 unset_dont_use $::env(HOLD_BUFFERS)
 repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Name this pass's buffers as the location rule's exception
+# A buffer that repairs a frozen endpoint stands on that endpoint's frozen path, which can lie
+# far below the zone; the location rule excepts eco_hold_* for that reason.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] || [string match slew_buffer_* [$inst getName]]} continue
+  $inst rename "eco_hold_$renamed"
+  incr renamed
+}
+puts "eco_hold: $renamed buffers of the first hold pass named eco_hold_*"
+
+# Repair hold again to ECO_CHANGE_HOLD_MARGIN on the change's own nets, every other net and the
+# frozen cells on them held
+# Repaired to 16 ps here with the nets that the stage moves not yet routed, the threshold stage's
+# own paths came out at 11.9 ps at FF in sign-off. Repaired to 20 ps everywhere, the frozen paths
+# that the frozen slice left between 16 and 20 ps took 402 buffers.
+set held_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set own 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $change [[$iterm getInst] getName]] || ![dict exists $masters [[$iterm getInst] getName]]} {
+      set own 1
+      break
+    }
+  }
+  if {!$own} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+set held_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $change [$inst getName]] || ![dict exists $masters [$inst getName]]} continue
+  set held 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      set held 0
+      break
+    }
+  }
+  if {$held} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+puts "eco_hold: $held_nets nets and $held_cells frozen cells held for the change's own hold repair"
+repair_timing -hold -hold_margin $::env(ECO_CHANGE_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+eco_release_frozen
 set_dont_use $::env(HOLD_BUFFERS)
 set buffers {}
 foreach inst [$block getInsts] {
@@ -157,7 +314,7 @@ global_connect
 check_supplies
 
 # Route the nets of the buffers and the grown cells, and the frozen nets that cross them, every
-# other wire held
+# other wire in place
 set moved [concat $buffers $sized]
 set open $clock_open
 foreach inst $moved {
@@ -171,6 +328,26 @@ foreach inst $moved {
 foreach id [eco_crossing_nets $moved [split $::env(ECO_CROSSING_LAYERS)] $open] {
   dict set open $id 1
 }
+
+# Route again the nets at the route stage's last markers
+# The detailed router can end with a few violations that it no longer tries to repair in place
+# (six end-of-line keep-outs on M2 in the run of the change beside the banks record); their nets
+# are routed again here with their neighbours' wires in place.
+set file [open $::env(REPORTS_DIR)/5_2_route_drc.rpt]
+set marker_nets 0
+foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
+  foreach source [split [string trim $sources]] {
+    if {![regexp {^net:(.+)$} $source -> name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $open [$net getId]]} {
+      dict set open [$net getId] 1
+      incr marker_nets
+    }
+  }
+}
+close $file
+puts "eco_hold: $marker_nets nets at the route stage's markers"
 set unwired 0
 foreach id [dict keys $open] {
   set wire [[odb::dbNet_getNet $block $id] getWire]
@@ -180,18 +357,17 @@ foreach id [dict keys $open] {
   }
 }
 puts "eco_hold: [dict size $open] nets to route, $unwired of them unwired"
-if {[llength $moved] || [dict size $open]} {
+if {[dict size $open]} {
   # The routing bound of the global-route stage is still in the database.
-  pin_access
-  set held [eco_hold_wires [$block getNets]]
-  global_route -congestion_report_file $::env(REPORTS_DIR)/5_3_hold_congestion.rpt -verbose
+  set rules [eco_drop_rules]
+  eco_global_route -congestion_report_file $::env(REPORTS_DIR)/5_3_hold_congestion.rpt -verbose
   set drc_report $::env(REPORTS_DIR)/5_3_hold_drc.rpt
-  eco_route_open [list -output_drc $drc_report -verbose 1] held
+  eco_route_open [list -output_drc $drc_report -verbose 1]
+  eco_restore_rules $rules
   set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_hold_antennas.rpt]
   set file [open $drc_report]
   set markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
-  eco_release_wires $held
   puts "router markers: $markers"
   puts "antenna violations: $antennas"
   if {$markers > 0 || $antennas > 0} {

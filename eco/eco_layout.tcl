@@ -543,50 +543,40 @@ dict for {name sinks} $gated_sinks {
   hang_sinks $sinks [leaves_of [tree_below [[$gate findITerm GCLK] getNet]]] [regsub -all {\W+} $name _] $clock_target
 }
 
-# Split a gate's registers into groups no larger than the tree's largest leaf
-# Each cut halves the group along its longer side. A single buffer for the 120 registers of the
-# minima's lookup gave them a clock slew of 212 ps at TT.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
+# Split cells or pins into groups of at most limit, halving along the longer side
+# A pin stands at its cell's location. Each cut halves the group along its longer side. A single
+# buffer for the 120 registers of the minima's lookup gave them a clock slew of 212 ps at TT.
+proc place_of {item} {
+  if {[string match *dbITerm* $item]} {
+    return [[$item getInst] getLocation]
   }
-  set places [lmap sink $sinks {concat [[$sink getInst] getLocation] [list $sink]}]
+  return [$item getLocation]
+}
+proc split_places {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set places [lmap item $items {concat [place_of $item] [list $item]}]
   set xs [lmap place $places {lindex $place 0}]
   set ys [lmap place $places {lindex $place 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_places [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_places [lrange $sorted $half end] $limit]]
 }
 
-# Split cells into groups of at most limit, halving along the longer side
-proc split_cells {cells limit} {
-  if {[llength $cells] <= $limit} {
-    return [list $cells]
-  }
-  set places [lmap cell $cells {concat [$cell getLocation] [list $cell]}]
-  set xs [lmap place $places {lindex $place 0}]
-  set ys [lmap place $places {lindex $place 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 2}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_cells [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_cells [lrange $sorted $half end] $limit]]
-}
-
-# The mean location of some cells
-proc centre_of {cells} {
+# The mean location of some cells or pins
+proc centre_of {items} {
   set x 0
   set y 0
-  foreach cell $cells {
-    lassign [$cell getLocation] cell_x cell_y
+  foreach item $items {
+    lassign [place_of $item] cell_x cell_y
     incr x $cell_x
     incr y $cell_y
   }
-  return [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
 # Give each new clock gate a buffer for each group of its registers, as the tree gives every frozen
@@ -602,17 +592,11 @@ foreach inst [$block getInsts] {
   if {![llength $sinks]} continue
   $gated_net setSigType CLOCK
 
-  set groups [split_sinks $sinks $leaf_limit]
+  set groups [split_places $sinks $leaf_limit]
   set group_index 0
   set gate_buffers {}
   foreach group $groups {
-    set x 0
-    set y 0
-    foreach sink $group {
-      lassign [[$sink getInst] getLocation] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-    }
+    lassign [centre_of $group] x y
     set master_name [lindex $::env(CTS_BUFFERS) [expr {[llength $group] > 10 ? 1 : 0}]]
     set suffix [expr {[llength $groups] > 1 ? "_$group_index" : ""}]
     set buffer [odb::dbInst_create $block [$db findMaster $master_name] \
@@ -625,7 +609,7 @@ foreach inst [$block getInsts] {
       $sink disconnect
       $sink connect $net
     }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend clock_buffers $buffer
     add_new $buffer
@@ -641,7 +625,7 @@ foreach inst [$block getInsts] {
   if {[llength $gate_buffers] > 4} {
     set loads {}
     set cluster_index 0
-    foreach cluster [split_cells $gate_buffers 4] {
+    foreach cluster [split_places $gate_buffers 4] {
       lassign [centre_of $cluster] x y
       set name [regsub -all {\W+} "[$inst getName]_clock_trunk_$cluster_index" _]
       set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_BUFFERS) 1]] $name]
@@ -856,8 +840,12 @@ estimate_parasitics -placement
 
 # Scan enable
 
-# Hang each new scan enable pin on the nearest net of the scan enable's buffer tree that already
-# drives enable pins, in place of the port buffer's output
+# Give the new scan enable pins buffers of their own, each fed from the nearest net of the scan
+# enable's buffer tree that already drives enable pins
+# Hung on those nets directly, in the first attempt, the new pins loaded frozen buffers below the
+# zone, and 294 enable pins came out over the 320 ps slew limit at SS, up to 464 ps. A group of new
+# pins takes no more than the largest frozen net of the tree drives, and its buffer is of the kind
+# that drives the net it hangs on.
 set enable_root ""
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   if {[$iterm isInputSignal]} {
@@ -866,6 +854,7 @@ foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
 }
 set enable_nets {}
 set new_enables {}
+set enable_limit 0
 foreach net [tree_below $enable_root] {
   set frozen_loads 0
   foreach iterm [$net getITerms] {
@@ -873,30 +862,51 @@ foreach net [tree_below $enable_root] {
     if {[is_new [$iterm getInst]]} {
       lappend new_enables $iterm
     } else {
-      set frozen_loads 1
+      incr frozen_loads
     }
   }
   if {$frozen_loads && $net ne $enable_root} {
     lappend enable_nets $net
+    set enable_limit [expr {max($enable_limit, $frozen_loads)}]
   }
 }
 set enable_spans {}
-foreach iterm $new_enables {
-  set best ""
-  foreach net $enable_nets {
-    set span [distance [$iterm getInst] [[$net getFirstOutput] getInst]]
-    if {$best eq "" || $span < [lindex $best 0]} {
-      set best [list $span $net]
+set enable_buffers {}
+if {[llength $new_enables]} {
+  set groups [split_places $new_enables $enable_limit]
+  foreach group $groups {
+    lassign [centre_of $group] x y
+    set best ""
+    foreach net $enable_nets {
+      lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+      set span [expr {hypot($dx - $x, $dy - $y) / $micron}]
+      if {$best eq "" || $span < [lindex $best 0]} {
+        set best [list $span $net]
+      }
     }
+    lassign $best span feed
+    set master [[[$feed getFirstOutput] getInst] getMaster]
+    set name "scan_enable_buffer_[llength $enable_buffers]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      lappend clock_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend clock_nets $feed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    add_new $buffer
+    lappend enable_buffers $buffer
+    lappend enable_spans $span
+    puts [format "  %s: %s drives %d enable pins, fed from %s %.1f um away" $name [$master getName] \
+      [llength $group] [$feed getName] $span]
   }
-  lappend clock_nets [$iterm getNet] [lindex $best 1]
-  $iterm disconnect
-  $iterm connect [lindex $best 1]
-  lappend enable_spans [lindex $best 0]
-}
-if {[llength $enable_spans]} {
-  step [format "scan enable: %d new pins on %d tree nets, at most %.1f um from their buffer" [llength $new_enables] \
-    [llength [lsort -unique [lmap iterm $new_enables {$iterm getNet}]]] [tcl::mathfunc::max {*}$enable_spans]]
+  step [format "scan enable: %d new pins on %d new buffers, each fed from a tree net at most %.1f um away" \
+    [llength $new_enables] [llength $enable_buffers] [tcl::mathfunc::max {*}$enable_spans]]
 }
 
 # Scan

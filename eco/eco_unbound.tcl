@@ -2,7 +2,7 @@
 
 source $::env(FMT_FLOW)/common.tcl
 
-read_db $::env(RESULTS_DIR)/5_3_setup.odb
+read_db $::env(RESULTS_DIR)/5_3_hold.odb
 set block [ord::get_db_block]
 
 # Take off the obstructions that kept the rerouted wires inside the frozen abstract
@@ -18,7 +18,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 if {!$lifted} {
-  error "5_3_setup.odb holds no routing bound"
+  error "5_3_hold.odb holds no routing bound"
 }
 puts "eco_unbound: $lifted obstructions lifted, [llength [$block getObstructions]] left"
 write_stage 5_4_unbound

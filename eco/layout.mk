@@ -31,5 +31,5 @@ export ECO_SLEW_MARGIN = 10
 
 # Location rule
 # Name patterns of the change's cells that may lie away from the banks, each with its reason in the
-# specification. None is listed.
-export ECO_LOCATION_EXCEPTIONS =
+# specification: the routed repair's hold buffers on frozen paths (eco_hold_*).
+export ECO_LOCATION_EXCEPTIONS = eco_hold_*

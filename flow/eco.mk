@@ -91,8 +91,13 @@ eco-layout: eco-netlist
 # The frozen slice's abstract bounds the rerouted wires.
 ECO_FROZEN_LEF ?= $(SLICE_VIEWS)/fmt_slice.lef
 
+# Frozen nets that lose their wires with the change although it does not touch them: the detailed
+# router stopped on a pin of each with no access point (DRT-1231), at the same pin run after run,
+# 35 minutes in, until the net was routed again with the open nets.
+ECO_ROUTE_FREED ?= sort_out_data[205]
+
 eco-grt: eco-layout slice-final-views
-	@$(call eco_stage,5_1_grt,$(FMT_ROOT)/eco/eco_grt.tcl,eco_layout.odb $(ECO_FROZEN_LEF),ECO_FROZEN_LEF=$(ECO_FROZEN_LEF))
+	@$(call eco_stage,5_1_grt,$(FMT_ROOT)/eco/eco_grt.tcl,eco_layout.odb $(ECO_FROZEN_LEF),ECO_FROZEN_LEF=$(ECO_FROZEN_LEF) 'ECO_ROUTE_FREED=$(ECO_ROUTE_FREED)')
 
 eco-route: eco-grt
 	@$(call eco_stage,5_2_route,$(FMT_ROOT)/eco/eco_route.tcl,5_1_grt.odb)
@@ -104,19 +109,24 @@ eco-setup: eco-route
 ECO_FINAL = $(ECO_WORK)/final
 ECO_VIEWS = $(ECO_WORK)/views
 
-# Timing repair on the routed slice: retap a clock gate or new register that launches a short
-# path, repair hold, and route what moved, every other wire held
+# Timing repair on the routed slice: size up a new register within ECO_SIZE_SETUP_MARGIN of a setup
+# miss, retap a clock gate or new register that launches a short path, repair hold, and route what moved, every other wire in place
 # The hold margin clears the frozen slice's hold at FF (14.3 ps in the release 1.0 run) with 1.7 ps
-# to spare, since the flow's extraction and sign-off's agree within 0.1 ps on the frozen slice.
-# The stage is not in the chain yet: its first whole run did not finish (change beside the banks
-# record), so the unbound stage still starts from the setup stage.
+# to spare, and the change's own paths get 5.7 ps more: repaired to 16 ps on the setup stage's
+# extraction, with the nets that the stage moves not yet routed, the threshold stage's paths came
+# out at 11.9 ps in sign-off.
+# A frozen net that the change loads beyond the slew limit drives the change's loads through one
+# buffer of ECO_SLEW_BUFFER.
 ECO_ROUTED_SETUP_MARGIN ?= 3
+ECO_SIZE_SETUP_MARGIN ?= 12
 ECO_ROUTED_HOLD_MARGIN ?= 16
+ECO_CHANGE_HOLD_MARGIN ?= 20
+ECO_SLEW_BUFFER ?= BUFx4_ASAP7_75t_R
 eco-hold: eco-setup
-	@$(call eco_stage,5_3_hold,$(FMT_ROOT)/eco/eco_hold.tcl,5_3_setup.odb,ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_ROUTED_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN))
+	@$(call eco_stage,5_3_hold,$(FMT_ROOT)/eco/eco_hold.tcl,5_3_setup.odb,ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_ROUTED_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN) ECO_CHANGE_HOLD_MARGIN=$(ECO_CHANGE_HOLD_MARGIN) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER))
 
-eco-unbound: eco-setup
-	@$(call eco_stage,5_4_unbound,$(FMT_ROOT)/eco/eco_unbound.tcl,5_3_setup.odb)
+eco-unbound: eco-hold
+	@$(call eco_stage,5_4_unbound,$(FMT_ROOT)/eco/eco_unbound.tcl,5_3_hold.odb)
 
 eco-final: eco-unbound
 	@$(call eco_stage,6_final,$(FLOW_DIR)/finish.tcl,5_4_unbound.odb,ROUTED_STAGE=5_4_unbound)

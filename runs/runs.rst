@@ -348,6 +348,16 @@ abstract SRAM model and are estimates.
      - 126 in the kit's deck
      - 12,989 die
      - eco_beside_banks.rst
+   * - change beside the banks, second run (working build)
+     - fmt_slice_eco
+     - full sign-off (OPEN: slack, record; 28 passed)
+     - -3.4
+     - -3.4
+     - +15.4 (FF)
+     - 0 (global route of the open nets)
+     - 0
+     - 12,989 die
+     - eco_beside_banks.rst
    * - frozen levels at the same commit (working build)
      - fmt_slice and alstonite_fmt
      - full sign-off (PASS, PASS), flat timing (PASS)

@@ -30,18 +30,20 @@ um, the top at 274.752 x 264.864 um, both goals in the locked limits.
 
 Release 1.1 is in progress and not signed off, so release 1.0 stays the
 release, built from commit 0d09817. Release 1.1 lays the same change beside
-the banks and routes only the nets that it touches, every other wire of the
-frozen slice held (`runs/eco_beside_banks.rst`). On the working build at the
-commit that records it, every one of the change's 3,645 cells lies within
-15 um of the macro row (the location rule, which the floorplan check now
-judges; it fails on release 1.0's change with 72 of 3,703), sign-off reroutes
-5,438 of the slice's nets (21,690 in 1.0), and the frozen check and the
-equivalence proof pass. The same run fails sign-off on routing and DRC
-(spacing between the rerouted and the held wires), slew on the new scan-enable
-pins, setup (-5.3 ps) and the new hold goal (+9.95 ps at FF against +14.3 ps);
-these are listed in `signoff/pending`. The top with this ECO slice was not
-run. The sources at this commit therefore build that attempt, not release
-1.0, with `make handoff`.
+the banks and routes only the nets that it touches (`runs/eco_beside_banks.rst`).
+Global routing holds every frozen wire; the detailed router routes the open
+nets with the frozen wires in place as its initial routing, and a routed
+repair stage sizes, retaps, buffers and repairs hold on the extracted slice.
+On the working build at the commit that records its second run, the ECO slice
+has 0 router violations and 0 DRC errors, no pin over its slew limit, hold at
+FF +15.4 ps (goal: the frozen slice's +14.3 ps) and 5,998 nets rerouted (goal
+6,000; 21,690 in 1.0), and passes the frozen check and the equivalence proof.
+It still misses setup by 3.4 ps at SS on one endpoint (open in
+`signoff/pending`), and the floorplan check's location rule by one hold buffer
+31.6 um below the macro row (3,664 of 3,671 cells beside the banks, 6 excepted
+hold buffers on frozen paths). The top with this ECO slice was not run. The
+sources at this commit therefore build that attempt, not release 1.0, with
+`make handoff`.
 
 The table gives release 1.0's figures, all from its release run.
 
@@ -73,12 +75,13 @@ estimates, and so is the power that the IR drop rests on (2.5 mW a bank).
 ## Known weaknesses
 
 - Release 1.0's change does not lie beside the banks: 3 of its 3,734 cells are in the ECO area and the rest up to 54 um from it, beside select and the sorter, and every signal and clock wire of its slice is routed again (`runs/eco_layout.rst`). It stays open under `eco_location` in `signoff/pending` until release 1.1 lands.
-- The change beside the banks (release 1.1, not signed off) holds the frozen wires as special nets through routing. The detailed router then does not hold the rerouted wires to the corner-spacing and end-of-line rules against them: sign-off and the kit's deck find 126 spacing errors that the router did not report (`runs/eco_beside_banks.rst`).
-- In that attempt the new scan-enable pins hang on frozen scan-enable nets whose buffers lie below the zone, and 294 pins exceed the 320 ps slew limit at SS.
-- In that attempt the registers that took over select's count register's loads are clocked at 306.5 ps against select's 290.5 ps, and the frozen path from them to `u_packer.close_length[6]` misses setup by 5.3 ps. Hold at FF is +9.95 ps against the frozen slice's +14.3 ps. The routed repair stage that addresses both (`make eco-hold`) is not in the chain: its first run did not finish, after two detailed-route restarts on frozen pins with no access point (DRT-1231).
-- In that attempt 28 of the 344 new registers are clocked outside the packer's range at placement (11 once routed, up to 2 ps after it).
-- The setup stage's threshold swaps act on frozen cells too (309 resized in that attempt, each in its own footprint).
-- `duplicates` finds code repeated by the change beside the banks: `split_cells` repeats `split_sinks` in `eco/eco_layout.tcl`, `tree_below` in `eco/eco_common.tcl` repeats the tree walk of `flow/fmt_slice/cts.tcl`, and `eco/eco_route.tcl` repeats the marker count of `flow/common.tcl`. They stay until the layout is run again, since merging them changes the scripts that the recorded attempt ran.
+- The change beside the banks (release 1.1, not signed off) misses setup by 3.4 ps at SS, `u_threshold.threshold_count[1]` to `u_packer.close_length[6]`: the routed repair stage decides its sizing and retap on the setup stage's extraction with the nets that it moves unrouted, and read that path over 12 ps (`runs/eco_beside_banks.rst`).
+- In that run one hold buffer of the repair's second pass (`hold8297`, on a net of the change from a frozen register of select) lies 31.6 um below the macro row, so the floorplan check fails the location rule; only the first pass's buffers are named `eco_hold_*`, the listed exception.
+- The detailed router stops on `u_select.sel_cand[205]/D` without an access point (DRT-1231) whenever it moves that frozen net, so the net is routed with the change (`ECO_ROUTE_FREED`); another such pin costs a route of about 35 minutes before the retry frees it.
+- The routed clock nets lose the tree's non-default rule while the detailed router runs (their vias at the sinks' pins stand closer to the rails than the rule's spacing), and get it back after; a frozen clock net that the router moves is routed at the default spacing.
+- In both runs of the change beside the banks 28 of the 344 new registers are clocked outside the packer's range at placement; once routed, 11 in the first attempt and 31 in the second (270 to 326 ps against the packer's 258 to 313 ps).
+- The setup stage's threshold swaps act on frozen cells too (309 resized in the first attempt, 266 in the second run, each in its own footprint).
+- `duplicates` finds code repeated by the change beside the banks: `tree_below` in `eco/eco_common.tcl` repeats the tree walk of `flow/fmt_slice/cts.tcl`, and `eco/eco_route.tcl` and `eco/eco_hold.tcl` repeat the marker count of `flow/common.tcl`. They stay because merging them edits scripts that the frozen slice's stages read, which would rebuild it; `split_cells` and `split_sinks` are now one procedure. The routed repair's second hold pass repeats the frozen-cell hold of `eco_hold_frozen` (`eco/eco_hold.tcl`, `eco/eco_common.tcl`); it stays until that stage runs again.
 - A slice view holds one clock-to-output arc for the early and the late analysis, and the top's constraints derate it by 0.89 in the early analysis. In the release run the views agree with flat timing within 2.7 ps at every port group, but this rests on that fixed derate (`runs/fmt_slice_views.rst`).
 - Flat timing is the only check that sees a slew or capacitance limit inside a slice driven from the top: each level's sign-off stops at the other's boundary. The slice views now carry each input's slew limit, and the top's flow repairs to it (`runs/fmt_slice_views.rst`).
 - Release 1.0's final databases hold the tap and edge cells placed, not fixed; the finish stage now fixes them at both levels (at this commit's frozen build, sign-off passes with them fixed: `fmt_slice` 29 passed, `alstonite_fmt` 30).
