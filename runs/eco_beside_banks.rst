@@ -251,7 +251,8 @@ rows removed (507 s)::
     SIGNOFF OPEN fmt_slice_eco (not signed off): 28 passed; open: slack, record; not applicable: antenna, rebuilt, levels, faults
 
 Frozen, equiv, routing, drc, electrical, goals, lvs, clocks and the function
-checks pass. The repair stage read
+checks pass. The landing tests (``.ci/run`` in a fresh clone at 32c557f, with
+an empty ``HOME`` and the locked limits beside the clone) passed 18 of 18. The repair stage read
 that path over 12 ps on the setup stage's extraction, so it sized only
 ``threshold_count[0]``; it times the nets that it moves, the retapped gate's
 among them, without wires, which is the likely cause of the gap (not traced). ``nets_rerouted`` is 5,998
