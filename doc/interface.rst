@@ -71,12 +71,16 @@ candidate beats of that input. Gaps in ``valid`` are allowed anywhere.
 Output protocol
 ---------------
 
-``out_data`` and ``out_last`` are held while ``out_valid`` is high and
-``out_ready`` is low. A word moves in every cycle in which both are high. Each
-event is its header, its payload beats and its trailer, and ``out_last`` marks
-the trailer. ``out_ready`` may be held low for any length of time. The block
-then truncates regions, stores no more events, and finally withholds events,
-each time with a flag in the event header, and never loses a crossing.
+Outside reset, ``out_valid``, ``out_data`` and ``out_last`` are held while
+``out_valid`` is high and ``out_ready`` is low. A word moves in every cycle in
+which ``out_valid`` and ``out_ready`` are both high. Each event is its header,
+its payload beats and its trailer, and ``out_last`` marks the trailer.
+``out_ready`` may be held low for any length of time. The block then truncates
+regions, stores no more events, and finally withholds events, each time with a
+flag in the event header. The same stages follow with ``out_ready`` high
+whenever the events are longer than the 25 words a crossing that the output
+can carry. No crossing is lost while fewer than 2^32 withheld events wait,
+which takes at least 1.07 s of blocked output at four firsts a cycle.
 
 Slice event port
 ----------------
@@ -114,8 +118,11 @@ resource.
    * - Region against a full event builder
      - The region is written as its header alone, count 0 and ``overflow``
        set. Nothing stalls and no unread word is overwritten.
-   * - Event start against a full event builder or descriptor queue
-     - The event is not stored and leaves as an empty event.
+   * - An event's first whole region against a full event builder or
+       descriptor queue
+     - The event is not stored and leaves as an empty event. An event that
+       closes before a whole region needs only a free descriptor entry at its
+       close.
    * - ``first`` against a full order queue
      - The event is withheld and leaves as an empty event with ``withheld``
        set.
@@ -137,4 +144,7 @@ resource.
      - The beat is dropped. The first cycle with ``rst_n`` high accepts a
        beat.
    * - ``out_ready`` while ``rst_n`` is low
-     - Ignored, and ``out_valid`` is low.
+     - A word can move at the first edge that samples ``rst_n`` low and the
+       next word at the second. From the second edge that samples ``rst_n``
+       low, ``out_ready`` is ignored, and ``out_valid`` is low after that
+       edge.

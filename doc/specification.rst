@@ -209,8 +209,9 @@ After reset, and after an event has received its 64 beats, beats without
 A ``first`` that arrives while an event is open (an early ``first``) closes
 that event. The region that is in progress is discarded, and the event keeps
 its whole regions and is marked ``short``. An event that is closed without one
-whole region is sent with no payload and with both ``empty`` and ``short`` set. Every accepted
-``first`` gives exactly one event at the output.
+whole region has no payload and is sent with both ``empty`` and ``short`` set,
+unless its slice has no descriptor entry free (see Event builder and
+overflow). Every accepted ``first`` gives exactly one event at the output.
 
 Crossing order
 ~~~~~~~~~~~~~~
@@ -228,65 +229,87 @@ word address [1:0]. Every event starts on an even word, so it reads out as
 whole 128-bit beats. The builder never stalls the pipeline and never
 overwrites a word that has not been read.
 
-- When an event starts, room for all R of its headers is reserved. If that
-  room or a descriptor entry is missing, the event is not stored. It is sent
-  with no payload and ``empty`` set, and its ``short`` and ``overflow`` are
-  zero, even when an early ``first`` closed it.
-- When a region's header and candidates do not fit in the space left after the
-  reservation (the builder counts its fill in whole beats), the region is written as its header alone, with count 0 and
-  ``overflow`` set, and the event's ``overflow`` flag is set.
+- When an event's first whole region reaches the packer, room for all R of
+  its headers is reserved. If that room or a descriptor entry is missing, the
+  event is not stored. It is sent with no payload and ``empty`` set, and its
+  ``short`` and ``overflow`` are zero, even when an early ``first`` closed it.
+  An event that closes before a whole region needs no room. It is sent empty
+  and short when a descriptor entry is free at its close, and is not stored
+  otherwise.
+- A region fits when its header and candidates, with the headers still
+  reserved for the event's later regions, fit in the free space counted in
+  whole beats. A region that does not fit is written as its header alone, with
+  count 0 and ``overflow`` set, and the event's ``overflow`` flag is set. A
+  region that keeps no candidate can therefore overflow as well.
 
 Which regions overflow depends on how long the output has been blocked, so the
 reference model does not predict it. A region that overflowed keeps its index,
 and every other field of the event stays exact.
 
-Up to 32 finished events wait in a slice. Events that were not stored are
-counted, not queued, so no crossing is lost however long the output is blocked.
+Up to 32 finished events wait in a slice, not counting those whose descriptor
+beat the slice has already offered on ``ev_``. Events that were not stored are
+counted, not queued, so they take no descriptor entry.
 
 Order queue
 ~~~~~~~~~~~
 
-The spine keeps the slice number of each accepted ``first`` in an order queue
-of 64 entries. When a ``first`` is accepted while the queue is full, the spine
+The spine keeps the slice number of each accepted ``first`` in an order queue.
+Besides its 64 entries, the merger holds up to four events that it has taken
+from the queue. When a ``first`` is accepted while the queue is full, the spine
 withholds that event. The slice never sees its beats, and the output carries an
 empty event with ``empty`` and ``withheld`` set in its place, whose ``slice``
-field is zero. If that slice had an event open, it is closed as by an
-early ``first``. Configuration beats on that input still apply while the
-withheld event's candidate beats are dropped.
+field is zero. If that slice had an event open, it is closed as by an early
+``first``. Configuration beats on that input still apply while the withheld
+event's candidate beats are dropped.
 
 Each queue entry carries the number of withheld events that come before it, up
 to 255. A ``first`` is queued only while fewer than 251 withheld events wait
 behind the newest entry, so that their count fits the next entry. Otherwise it
 is withheld as well, even if the queue has room. Once the queue is empty, the
 merger takes every waiting withheld event at once (a 32-bit count) and sends
-them in order with their own crossing numbers, and queueing resumes. No
-crossing is lost however long the output is blocked.
+them in order with their own crossing numbers. Queueing resumes in the cycle
+after the merger takes the count, before those events are sent. No crossing is
+lost while fewer than 2^32 withheld events wait, which takes at least 1.07 s of
+blocked output at four firsts a cycle.
+
+A withheld event can leave while its input is still sending the beats that are
+dropped. An event that its slice did not store leaves only after its input
+closes it.
+
+While the output is blocked, regions are truncated first, then events are not
+stored, and finally events are withheld. The same stages follow whenever the
+events are longer than the output can carry. Events of more than 25 words,
+sent without pause, fill the four event builders with more events than the
+queue has entries, so firsts are withheld with ``out_ready`` high as well
+(about 28% of crossings when every candidate is kept, at the crossing rate).
 
 Output
 ~~~~~~
 
 The output sends each event as its header, its payload beats and its trailer,
-with ``out_last`` on the trailer. It takes one word per cycle while
-``out_ready`` is high and does not leave idle cycles between events when the
-next one is ready. An event of header, 23 payload beats and trailer occupies
-25 cycles, one crossing period. At that size the output is busy in every
-cycle, so a backlog left by a stall drains only while events are shorter, and
-meanwhile the event builders truncate regions as described above.
+with ``out_last`` on the trailer. It sends at most one word a cycle and leaves
+no idle cycle between events when the next one is ready. Idle cycles can fall
+inside an event, because an event that starts on an idle output pauses after
+its header, and reads wait while the slice writes the bank being read. At the
+workload's rate the read-ahead buffer hides these waits. An event of header, 23
+payload beats and trailer occupies 25 cycles, one crossing period. At that size
+the output is busy in every cycle, so a backlog left by a stall drains only
+while events are shorter, and meanwhile the event builders truncate regions as
+described above.
 
 Reset
 ~~~~~
 
 ``rst_n`` is active low and synchronous to ``clk``. Its minimum length is 4
 cycles. No input beat is taken at an edge that samples ``rst_n`` low. The
-output stage takes its reset from the south register, one edge later than the
-pin. The word on the output when ``rst_n`` is first sampled low can still be
-taken at that edge and at the next one, and ``out_valid`` is low after the
-second edge. Every word still inside the block is discarded. ``out_ready`` is
-ignored while ``out_valid`` is low. Reset clears every valid bit, counter, queue and
-register of the register map. The SRAM contents are not cleared and are never
-read before they are written. The first cycle after ``rst_n`` rises accepts an
-input beat, which is handled like any other (a beat without ``first`` is
-dropped).
+output stage takes its reset from the south register, so it still runs at the
+edge that first samples ``rst_n`` low. A word can move at that edge and the
+next word at the following one, and ``out_valid`` is low after the second edge.
+Every word still inside the block is discarded. ``out_ready`` is ignored while
+``out_valid`` is low. Reset clears every valid bit, counter, queue and register
+of the register map. The SRAM contents are not cleared and are never read
+before they are written. The first cycle after ``rst_n`` rises accepts an input
+beat, which is handled like any other (a beat without ``first`` is dropped).
 
 Latency
 -------
@@ -388,11 +411,13 @@ tree. The SRAM clock pins are clocked about 50 ps ahead of the packer's
 registers, which covers the banks' write hold. The same 50 ps comes off the
 packer-to-bank write path and is added to the bank-to-register read path.
 
-``rst_n`` is registered at the south edge, then once more in the spine, and
-once more inside each slice. The four slices' second registers are equal, so
-synthesis keeps one of them, placed in the spine between the slices' pins.
-Reset takes effect at a unit no later than the first beat that follows it,
-because the reset path to every unit is shorter than the data path.
+``rst_n`` passes through two registers. The first is at the south edge, and
+the spine's units behind the south input registers take their reset from it.
+The second sits in the spine between the slices' pins and drives the ``rst_n``
+pin of every slice. The slice's units take their reset from that pin directly,
+so they enter reset at the third edge that samples ``rst_n`` low. Reset takes
+effect at a unit no later than the first beat that follows it, because the
+reset path to every unit is shorter than the data path.
 
 Scan is full. Flip-flops are mapped to ``DFFHQN`` cells and swapped for
 ``SDFH`` scan cells after floorplan, then stitched by location after global
@@ -533,12 +558,12 @@ and fewer than ``limit`` passing candidates come ahead of it in the sorted
 order. Kept candidates therefore need not form a prefix of the sorted region,
 and the packer places them in rank order.
 
-The header's spare bits [4:0] become ``suppressed``, the number of
-candidates in the region with non-zero pT below the minimum of their type,
-whether or not the limit would also have cut them. A region written as its
-header alone because it overflowed keeps zero there, as it keeps count zero.
-A region whose candidates are all suppressed is written as its header with
-count zero and its suppressed count. Whether a region fits the event builder
+The header's spare bits [4:0] become ``suppressed``, the number of candidates
+in the region with non-zero pT below the minimum of their type, whether or not
+the limit would also have cut them. A region written as its header alone
+because it overflowed keeps zero there, as it keeps count zero. A region whose
+candidates are all suppressed is written as its header with count zero and its
+suppressed count, unless it overflowed. Whether a region fits the event builder
 is decided on its count after the thresholds, so suppressed candidates take no
 space.
 

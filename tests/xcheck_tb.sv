@@ -17,9 +17,9 @@ module xcheck_tb;
   // stage, so out_valid is known only from the second edge with rst_n low.
   localparam int OUTPUT_EDGES = 2;
 
-  // A slice register sees the reset behind three registers (south edge, slice
-  // pins, slice), so ev_valid is known only from the fourth edge with rst_n
-  // low. This is the minimum reset length.
+  // A slice register sees the reset behind two registers (south edge, spine
+  // register at the slice pins), so ev_valid is known from the third edge
+  // with rst_n low. The check starts at the fourth, the minimum reset length.
   localparam int SLICE_EDGES = 4;
 
   logic clk;
