@@ -16,8 +16,14 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Mode
-# Hold scan_en high, because every flop takes its scan input while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# Hold every scan flop's SE pin high, because every flop takes its scan input while shifting.
+# scan_en itself stays free: OpenSTA passes no clock edge through a clock gate whose test
+# enable is held at 1, so a case on the port would leave every gated register unclocked. A
+# netlist from synthesis has no scan flop yet, and then nothing is held.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+}
 
 # Port environment
 # The timing views are written without the driver, because write_timing_model adds its delay to every arc.

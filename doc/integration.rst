@@ -101,13 +101,11 @@ On the final layouts of the second clean run, all twelve sets passed the check
 (404 ports of the slice and 1,385 of the top in each), with a worst difference
 of 0.001 ps, which is the timer's single-precision rounding.
 
-In the ``shift`` mode ``scan_en`` is held high, and with the kit's Liberty
-files OpenSTA then propagates no clock through the clock-gate cells. The
-shift mode's mean therefore covers only the ungated registers (321 of the
-slice's 5,790), and the shift files refer to one of them. A timer that clocks
-the gated registers in this mode takes the mean of every register, and for the
-slice it picks a reference pin whose late arrival at SS is 14.3 ps earlier on
-the same layout. Use the shift files with the kit's Liberty files as they are.
+In the ``shift`` mode the SE pin of every scan flop is held high and
+``scan_en`` itself is left free, because OpenSTA passes no clock through a
+clock gate whose test enable is held at 1. Every register is therefore clocked
+in both modes, and the shift mode's mean covers all of them. The clock gates'
+test enables are timed from ``scan_en`` in this mode.
 
 Outline and pins
 ----------------

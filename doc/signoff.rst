@@ -95,10 +95,7 @@ The top's constraints do not reach the SRAM banks inside the slices, so the
 script gives them the same 10% derate as the slice's constraints do. The top's
 port budgets take the reference register that the top's sign-off run chose
 (its ``timing/MODE/CORNER/effective.sdc``), because ``at_mean_arrival`` on the
-flat netlist would average over the slices' registers as well. In ``shift``
-the case on ``scan_en`` is moved onto the scan flops' SE pins, because OpenSTA
-passes no clock edge through a clock gate whose test enable is held at 1
-(``flow/shift_case.tcl``).
+flat netlist would average over the slices' registers as well.
 
 For each session, the script prints the worst setup and hold slack, the total
 negative slack and the number of failing endpoints, and every pin over its
@@ -108,7 +105,13 @@ slice's run drives its inputs with one buffer, and the top's stops at the
 view's pin. For each slice it prints
 the worst setup and hold path that enters and that leaves it, and the worst
 path of each port group. The full paths are written to
-``build/checks/flat_timing/reports/``.
+``build/checks/flat_timing/reports/``. In the functional mode at SS it also
+prints the spine's part of every slice port budget in each placement
+(``spine part`` lines), counted from the mean clock arrival of that copy's
+registers: for an input, its latest arrival at the slice's first cell, and
+for an output, what the setup check leaves after the slice's driving cell.
+These figures are a record for the budget table in the integration notes and
+do not decide the verdict.
 
 On the final layouts the script then times the top again with each slice held
 as its Liberty view (``tests/view_timing.tcl``, the shift view in ``shift``)

@@ -34,7 +34,7 @@ VIEWS_FINAL ?= $(SLICE_FINAL)
 VIEWS_DIR ?= $(SLICE_VIEWS)
 final_view = $(STAGE) $(VIEWS_DIR)/$(2)_$(1).stamp \
   $(VIEWS_CONFIG) $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/fmt_slice/final_views.tcl \
-  $(FLOW_DIR)/fmt_slice/view_arcs.tcl $(FLOW_DIR)/fmt_slice/view_tables.py $(FLOW_DIR)/shift_case.tcl \
+  $(FLOW_DIR)/fmt_slice/view_arcs.tcl $(FLOW_DIR)/fmt_slice/view_tables.py \
   $(VIEWS_FINAL)/6_final.odb $(VIEWS_FINAL)/6_final.spef -- \
   $(ORFS) DESIGN_CONFIG=$(VIEWS_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/fmt_slice/final_views.tcl RUN_LOG_NAME_STEM=final_views_$(2)_$(1) \
   VIEW_CORNER=$(1) VIEW_MODE=$(2) SLICE_VIEW_DIR=$(VIEWS_DIR)

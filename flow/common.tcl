@@ -1,7 +1,6 @@
 # Stage setup
 
 set_thread_count 8
-source [file join [file dirname [info script]] shift_case.tcl]
 
 # Read the libraries of every corner
 proc read_libraries {} {
@@ -47,6 +46,14 @@ proc check_constrained {} {
   if {![check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
     error "timing setup is incomplete"
   }
+}
+
+# Stop on an endpoint that another mode's constraints leave open
+# OpenSTA cannot drop a mode's constraints, so the database is checked in a session of its own.
+proc check_mode_constrained {database sdc} {
+  puts "checking the endpoints of $sdc"
+  exec env CHECK_DB=$database CHECK_SDC=$sdc openroad -no_init -no_splash -exit \
+    [file join $::env(FMT_FLOW) check_constrained.tcl] >@ stdout 2>@ stderr
 }
 
 # Stop on an instance whose supply pins are not on VDD and VSS

@@ -13,7 +13,7 @@ SLICE_RTL = $(sort $(wildcard $(FMT_ROOT)/rtl/*.sv))
 
 # Run an own slice stage: name, script, input database or netlist, further settings
 slice_stage = $(STAGE) $(SLICE_RESULTS)/$(1).stamp \
-  $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/$(2).tcl $(SLICE_RESULTS)/$(3) -- \
+  $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/check_constrained.tcl $(FLOW_DIR)/$(2).tcl $(SLICE_RESULTS)/$(3) -- \
   $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/$(2).tcl RUN_LOG_NAME_STEM=$(1) $(4)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-check
@@ -61,7 +61,7 @@ TOP_PLACED_VIEWS = $(SLICE_PLACED_VIEWS)/fmt_slice.lef $(SLICE_PLACED_VIEWS)/fmt
 
 # Run an own top stage: name, script, input database or netlist
 top_stage = $(STAGE) $(TOP_RESULTS)/$(1).stamp \
-  $(TOP_CONFIG) $(TOP_SDC) $(TOP_PLACED_VIEWS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/$(2).tcl $(TOP_RESULTS)/$(3) -- \
+  $(TOP_CONFIG) $(TOP_SDC) $(TOP_PLACED_VIEWS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/check_constrained.tcl $(FLOW_DIR)/$(2).tcl $(TOP_RESULTS)/$(3) -- \
   $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(FLOW_DIR)/$(2).tcl RUN_LOG_NAME_STEM=$(1) SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place

@@ -84,7 +84,7 @@ if {$longest - $shortest > 1} {
   error "chains are unbalanced: $shortest to $longest flops"
 }
 
-# Every endpoint must be constrained now that the chains are closed
+# Every endpoint must be constrained in both modes now that the chains are closed
 check_constrained
-
 write_stage 3_2_scan_stitch
+check_mode_constrained $::env(RESULTS_DIR)/3_2_scan_stitch.odb $::env(SHIFT_SDC_FILE)

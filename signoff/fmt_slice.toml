@@ -28,6 +28,17 @@ output_ns = [0.0, 0.30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# the merger's handshake logic follows ev_valid, and the chains run on to the top's scan_out ports
+[[timing.port]]
+name = "ev_valid"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.64]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -1,12 +1,9 @@
 # Worst boundary paths of each slice, by port group
 
-source [file join [file dirname [info script]] .. flow shift_case.tcl]
-
 # Read the top's constraints of a mode
 # At the routed stage the port budgets take the reference register that the top's sign-off chose
 # (its effective constraints), because at_mean_arrival on a flat netlist would average over the
-# slices' registers too and move every top port path by 10 to 20 ps. In shift the case on scan_en
-# moves onto the scan flops.
+# slices' registers too and move every top port path by 10 to 20 ps.
 proc read_top_constraints {mode corner effective} {
   set file constraints/alstonite_fmt_$mode.sdc
   if {$effective ne ""} {
@@ -43,9 +40,6 @@ proc read_top_constraints {mode corner effective} {
     error "reading $file: $message"
   }
   check_messages constraints $text
-  if {$mode eq "shift"} {
-    hold_shift_on_scan_flops
-  }
   puts "read $file, clocks [get_full_name [all_clocks]]"
 }
 

@@ -5,6 +5,7 @@ set corner $::env(FLAT_CORNER)
 set stage $::env(FLAT_STAGE)
 set reports $::env(FLAT_REPORTS)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set setup_uncertainty 30.0
 set failures {}
 source [file join [file dirname [info script]] boundary_paths.tcl]
 
@@ -27,6 +28,74 @@ proc wire_loads {pin} {
     $edges finish
   }
   return $count
+}
+
+# Print the spine's part of every slice port budget, against each copy's mean register clock arrival
+# An input's part is its latest arrival at the slice's first cell, and an output's part is what the
+# setup check leaves after the slice's driving cell: the period less uncertainty, that pin's slack
+# and its arrival. The short wire between the slice pin and that cell counts to the spine both ways.
+proc report_spine_parts {mode corner slices} {
+  set available [expr {[get_property [get_clocks clk] period] - $::setup_uncertainty}]
+  set clock_pins [all_registers -clock_pins]
+  foreach slice $slices {
+    set total 0.0
+    set registers 0
+    foreach pin $clock_pins {
+      if {![string match $slice/* [get_full_name $pin]]} {
+        continue
+      }
+      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr registers
+    }
+    if {!$registers} {
+      error "no register clock pin in $slice"
+    }
+    set mean [expr {$total / $registers}]
+    puts [format "mean clock %-5s %s %s  %.1f ps over %d registers" $mode $corner $slice $mean $registers]
+
+    foreach {group direction patterns} $::boundary_groups {
+      set worst ""
+      foreach pattern $patterns {
+        foreach pin [get_pins $slice/$pattern] {
+          set side [expr {$direction eq "input" ? "input" : "output"}]
+          set leaves {}
+          foreach leaf [get_pins -quiet -leaf -of_objects [get_nets -of_objects $pin]] {
+            if {[string match $slice/* [get_full_name $leaf]] && [get_property $leaf direction] eq $side} {
+              lappend leaves $leaf
+            }
+          }
+          if {![llength $leaves]} {
+            error "no $side cell inside $slice on [get_full_name $pin]"
+          }
+          foreach leaf $leaves {
+            foreach edge {rise fall} {
+              set arrival [get_property $leaf arrival_max_$edge]
+              set slack [get_property $leaf slack_max_$edge]
+              if {![string is double -strict $arrival] || ![string is double -strict $slack] || abs($slack) > 1e6} {
+                continue
+              }
+              if {$direction eq "input"} {
+                set part [expr {$arrival - $mean}]
+              } else {
+                set part [expr {$mean + $available - $arrival - $slack}]
+              }
+              if {$worst eq "" || $part > [lindex $worst 0]} {
+                set worst [list $part [get_full_name $leaf]]
+              }
+            }
+          }
+        }
+      }
+      if {$worst eq ""} {
+        puts [format "spine part %-5s %s %s %-8s     none  no timed path" $mode $corner $slice $group]
+      } else {
+        puts [format "spine part %-5s %s %s %-8s %8.1f ps  at %s" $mode $corner $slice $group {*}$worst]
+      }
+    }
+  }
 }
 
 # Give the slack of the worst path, or none, and write it out in full
@@ -217,6 +286,11 @@ set failed [catch {
 
   # Paths across each slice boundary by port group, for the comparison with the slice's views
   report_boundary $mode $corner $slices 0
+
+  # Spine's part of the slice's port budgets, which holds for every placement
+  if {$mode eq "func" && $corner eq "SS" && $stage eq "final"} {
+    report_spine_parts $mode $corner $slices
+  }
 } message]
 
 # Verdict

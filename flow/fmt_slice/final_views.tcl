@@ -22,9 +22,6 @@ set ::clock_tree_built 1
 read_constraints [file dirname $::env(FMT_FLOW)]/constraints/fmt_slice_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(FINAL_DIR)/6_final.spef
-if {$mode eq "shift"} {
-  hold_shift_on_scan_flops
-}
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
