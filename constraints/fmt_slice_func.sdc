@@ -44,7 +44,7 @@ if {![info exists ::timing_views]} {
   set_output_delay {*}$outside -min 0 [get_ports {ev_data* ev_last}]
 
   # The merger's handshake logic lies between ev_valid and its first register.
-  set_output_delay {*}$outside -max 650 [get_ports ev_valid]
+  set_output_delay {*}$outside -max 700 [get_ports ev_valid]
   set_output_delay {*}$outside -min 0 [get_ports ev_valid]
 
   # Scan ports
@@ -52,6 +52,6 @@ if {![info exists ::timing_views]} {
   set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 
   # The chains leave the slice for the top's scan_out ports and their own 400 ps budget.
-  set_output_delay {*}$outside -max 640 [get_ports scan_out*]
+  set_output_delay {*}$outside -max 690 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 }

@@ -39,7 +39,7 @@ fmt_slice,period_ns,0.998
 fmt_slice,power_mw,28.3154
 fmt_slice,setup_slack_ns,0.012579
 fmt_slice,synth_cells,24381
-fmt_slice,timed_endpoints,24234
+fmt_slice,timed_endpoints,24367
 fmt_slice,wire_length_um,170091
 fmt_slice_eco,bench_crossing_cycles,25
 fmt_slice_eco,bench_overflow_regions,0

@@ -32,12 +32,12 @@ load_ff = 4.0
 [[timing.port]]
 name = "ev_valid"
 modes = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.64]
+output_ns = [0.0, 0.69]
 
 [[timing.port]]
 name = "*"

@@ -6,6 +6,19 @@ set stage $::env(FLAT_STAGE)
 set reports $::env(FLAT_REPORTS)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set setup_uncertainty 30.0
+
+# Port groups of the slice's budgets, each with the pins' direction
+set budget_groups {
+  in_      input  {in_valid in_first in_data*}
+  cfg_     input  {cfg_valid cfg_addr* cfg_data*}
+  rst_n    input  {rst_n}
+  ev_ready input  {ev_ready}
+  ev_valid output {ev_valid}
+  ev_data  output {ev_data* ev_last}
+  scan_in  input  {scan_in*}
+  scan_en  input  {scan_en}
+  scan_out output {scan_out*}
+}
 set failures {}
 source [file join [file dirname [info script]] boundary_paths.tcl]
 
@@ -33,7 +46,8 @@ proc wire_loads {pin} {
 # Print the spine's part of every slice port budget, against each copy's mean register clock arrival
 # An input's part is its latest arrival at the slice's first cell, and an output's part is what the
 # setup check leaves after the slice's driving cell: the period less uncertainty, that pin's slack
-# and its arrival. The short wire between the slice pin and that cell counts to the spine both ways.
+# and its arrival. The cells are those on the net inside the slice that bears the pin's name, and
+# the short wire between the pin and such a cell counts to the spine both ways.
 proc report_spine_parts {mode corner slices} {
   set available [expr {[get_property [get_clocks clk] period] - $::setup_uncertainty}]
   set clock_pins [all_registers -clock_pins]
@@ -56,19 +70,27 @@ proc report_spine_parts {mode corner slices} {
     set mean [expr {$total / $registers}]
     puts [format "mean clock %-5s %s %s  %.1f ps over %d registers" $mode $corner $slice $mean $registers]
 
-    foreach {group direction patterns} $::boundary_groups {
+    foreach {group direction patterns} $::budget_groups {
       set worst ""
+      set unread 0
       foreach pattern $patterns {
         foreach pin [get_pins $slice/$pattern] {
-          set side [expr {$direction eq "input" ? "input" : "output"}]
+          set net [get_nets -quiet [get_full_name $pin]]
+          if {![llength $net]} {
+            error "no net inside $slice named as [get_full_name $pin]"
+          }
           set leaves {}
-          foreach leaf [get_pins -quiet -leaf -of_objects [get_nets -of_objects $pin]] {
-            if {[string match $slice/* [get_full_name $leaf]] && [get_property $leaf direction] eq $side} {
-              lappend leaves $leaf
+          foreach other [get_pins -quiet -of_objects $net] {
+            if {![$other is_leaf]} {
+              continue
+            }
+            if {($direction eq "input" && [$other is_load]) || ($direction eq "output" && [$other is_driver])} {
+              lappend leaves $other
             }
           }
           if {![llength $leaves]} {
-            error "no $side cell inside $slice on [get_full_name $pin]"
+            incr unread
+            continue
           }
           foreach leaf $leaves {
             foreach edge {rise fall} {
@@ -90,10 +112,14 @@ proc report_spine_parts {mode corner slices} {
         }
       }
       if {$worst eq ""} {
-        puts [format "spine part %-5s %s %s %-8s     none  no timed path" $mode $corner $slice $group]
+        set text [format "spine part %-5s %s %s %-8s     none  no timed path" $mode $corner $slice $group]
       } else {
-        puts [format "spine part %-5s %s %s %-8s %8.1f ps  at %s" $mode $corner $slice $group {*}$worst]
+        set text [format "spine part %-5s %s %s %-8s %8.1f ps  at %s" $mode $corner $slice $group {*}$worst]
       }
+      if {$unread} {
+        append text ", $unread pins with no cell inside"
+      }
+      puts $text
     }
   }
 }

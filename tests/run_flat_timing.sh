@@ -105,13 +105,20 @@ for session in $sessions; do
   status=$?
   name=${session#*:}
   log=$build/$name.log
-  grep "^flat\|^linked\|^unannotated\|^setup\|^hold\|^electrical\|^  over limit\|^cross\|^FLAT" "$log"
+  grep "^flat\|^linked\|^unannotated\|^setup\|^hold\|^electrical\|^  over limit\|^cross\|^mean clock\|^spine part\|^FLAT" "$log"
   figures=$(grep -c "^setup\|^hold" "$log")
   limits=$(grep -c "^electrical" "$log")
   crossings=$(grep -c "^cross" "$log")
-  if [ $status -ne 0 ] || [ "$figures" -ne 2 ] || [ "$limits" -ne 1 ] || [ "$crossings" -ne 16 ] || ! grep -q "^FLAT PASS" "$log"; then
+
+  # The spine's budget parts come from the final functional session at SS only
+  parts=$(grep -c "^spine part" "$log")
+  expected_parts=0
+  if [ $stage = final ] && [ "$name" = func.SS ]; then
+    expected_parts=36
+  fi
+  if [ $status -ne 0 ] || [ "$figures" -ne 2 ] || [ "$limits" -ne 1 ] || [ "$crossings" -ne 16 ] || [ "$parts" -ne $expected_parts ] || ! grep -q "^FLAT PASS" "$log"; then
     grep -q "^FLAT FAIL" "$log" || tail -5 "$log"
-    echo "session $name failed (exit $status, $figures of 2 totals, $limits of 1 limit reports, $crossings of 16 crossings), see $log"
+    echo "session $name failed (exit $status, $figures of 2 totals, $limits of 1 limit reports, $crossings of 16 crossings, $parts of $expected_parts budget parts), see $log"
     failed=1
   fi
 done
