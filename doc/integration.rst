@@ -212,9 +212,10 @@ Ports                                       Input delay (ps)  Output delay (ps)
 ==========================================  ================  =================
 ``in_*``, ``cfg_*``, ``rst_n`` (spine)      0 to 300
 ``ev_ready`` (merger)                       0 to 300
-``ev_valid``, ``ev_data``, ``ev_last``                        0 to 300
+``ev_data``, ``ev_last``                                      0 to 300
+``ev_valid``                                                  0 to 700
 ``scan_in``, ``scan_en``                    0 to 300
-``scan_out``                                                  0 to 300
+``scan_out``                                                  0 to 690
 ==========================================  ================  =================
 
 The budgets count from the mean clock arrival of the slice's registers, as the
@@ -228,66 +229,77 @@ How the budgets hold in every placement
 A path across the slice boundary runs from a register of one level to a
 register of the other within one period. The top's clock tree is balanced to
 the slices' clock pins, so both levels count their budgets from nearly the
-same mean arrival, and the 300 ps outside the slice leave it
-998 - 30 - 300 = 668 ps for its own part: from its clock to an output pin, or
-from an input pin to the setup of its first register.
+same mean arrival. A budget of B outside the slice leaves the slice
+998 - 30 - B for its own part, from its clock to an output pin or from an
+input pin to the setup of its first register: 668 ps for most ports, 268 ps
+for ``ev_valid`` and 278 ps for ``scan_out``.
 
-The spine's part is one register and a wire, because the spine places a
-repeater register beside each slice's ``in_`` and ``cfg_`` pins, and the
-merger's receiving registers near the ``ev_`` pins. The 300 ps must therefore
-cover one clock-to-output and the wire to the farthest of the four
-placements. The longest such path is the reset, because one spine register
-serves all four slices (their second reset registers are equal, so synthesis
-keeps one). Timed at SS in the functional mode on the final top of the second
-clean run, that register's clock arrives 24.0 ps after the mean of 366.3 ps,
-its clock-to-output with the inverter behind its QN output takes 148.6 ps, and
-the buffer and wire to the ``rst_n`` pin of the south-east slice
-(``u_slice1``) take 101.3 ps. The reset therefore reaches the farthest pin
-24.0 + 148.6 + 101.3 = 273.9 ps after the mean, within the 300 ps. In the
-same run the repeaters reach every ``in_`` and ``cfg_`` pin within 243.3 ps
-of the mean, the merger's ``ev_ready`` register reaches its pin within
-194.8 ps, and ``ev_data`` and ``ev_last`` pass one gate into the merger's
-registers, which takes at most 116.8 ps of the 300 ps with the capture
-clock's lead and the setup time.
+For most ports the spine's part is one register and a wire, because the spine
+places a repeater register beside each slice's ``in_`` and ``cfg_`` pins, and
+the merger's receiving registers near the ``ev_`` pins. One spine register
+drives the ``rst_n`` pins of all four slices. Two groups take more.
+``ev_valid`` passes through the merger's handshake logic before it reaches a
+register, and ``scan_out`` runs on to the top's own ``scan_out`` ports and
+their 400 ps budget. Their budgets leave each side about half of the time
+that the path has to spare.
 
-Two groups do not fit this scheme. ``ev_valid`` passes through the merger's
-handshake logic before it reaches a register, which takes up to 522.4 ps
-(``u_slice0``), and ``scan_out`` continues to the top's own ``scan_out``
-ports and their 400 ps budget, which takes up to 597.2 ps. Both meet timing
-because the slice drives them far earlier than its 668 ps allow
-(``ev_valid`` leaves ``u_slice0`` 188.5 ps after the mean), so for these two
-only flat timing of the chip shows that a placement is met.
+The table gives the spine's part in each placement, in ps, as flat timing of
+the chip prints it (``spine part`` lines of ``tests/run_flat_timing.sh``): the
+functional mode at SS, counted from the mean clock arrival of that copy's
+registers. For an input it is the latest arrival at the slice's first cell,
+and for an output what the setup check leaves after the slice's driving cell,
+so the short wire between the pin and that cell counts to the spine. The
+figures are from the frozen design's final layouts in the working build at
+commit b951eb5.
+
+===========================  ======  ==========  ==========  ==========  ==========
+Group                        Budget  u_slice0    u_slice1    u_slice2    u_slice3
+===========================  ======  ==========  ==========  ==========  ==========
+``in_``                      300     215.1       207.1       195.7       183.8
+``cfg_``                     300     213.5       194.4       183.8       190.2
+``rst_n``                    300     222.1       225.7       128.8       129.7
+``ev_ready``                 300     140.8       141.3       99.7        117.6
+``ev_valid``                 700     557.6       469.5       575.9       507.9
+``ev_data``, ``ev_last``     300     115.9       130.2       125.0       124.7
+``scan_out``                 690     628.5       611.8       601.0       601.2
+===========================  ======  ==========  ==========  ==========  ==========
+
+The scan inputs have no functional setup check, and ``scan_en`` is held by
+case analysis in that mode. In the same build the slice's sign-off at SS
+leaves ``ev_valid`` 122.6 ps and ``scan_out[7]``, its slowest chain output,
+57.6 ps of their shares, so the slice's own parts are 145.4 ps and 220.4 ps.
+The tightest group against its budget is ``scan_out`` of ``u_slice0``, with
+61.5 ps to spare.
 
 Measured slack at each placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the slack of the worst path through each port group of each
 copy of the slice in flat timing of the whole chip, in the functional mode, on
-the final layouts of the release, with the change (release run,
-``runs/release_signoff.rst``). It
-is taken from the comparison table that the flat timing script
-(``tests/run_flat_timing.sh``) prints for each copy of the slice. The south
-slices are ``u_slice0`` (west) and ``u_slice1`` (east), the north ones
-``u_slice2`` and ``u_slice3``. Setup is at SS and hold at FF, in ps. The scan
-inputs' setup check is cut in the functional mode.
+the frozen design's final layouts in the working build at commit b951eb5
+(``runs/shift_and_budgets.rst``). It is taken from the comparison table that
+the flat timing script (``tests/run_flat_timing.sh``) prints for each copy of
+the slice. The south slices are ``u_slice0`` (west) and ``u_slice1`` (east),
+the north ones ``u_slice2`` and ``u_slice3``. Setup is at SS and hold at FF,
+in ps. The scan inputs' setup check is cut in the functional mode.
 
 ==========  ==========  ==========  ==========  ==========  ==========
 Group       Check       u_slice0    u_slice1    u_slice2    u_slice3
 ==========  ==========  ==========  ==========  ==========  ==========
-in\_        setup SS    +310.0      +276.5      +383.7      +375.3
-in\_        hold FF     +54.1       +56.6       +44.8       +51.6
-cfg\_       setup SS    +414.0      +424.9      +438.0      +418.5
-cfg\_       hold FF     +91.5       +78.4       +64.2       +73.4
-rst_n       setup SS    +134.8      +131.4      +235.6      +235.2
-rst_n       hold FF     +126.8      +130.0      +67.8       +68.5
-ev_ready    setup SS    +205.9      +207.9      +253.0      +234.3
-ev_ready    hold FF     +73.9       +72.8       +50.1       +61.5
-ev\_        setup SS    +258.7      +330.7      +245.7      +313.0
-ev\_        hold FF     +31.5       +28.4       +32.3       +32.8
+in\_        setup SS    +319.6      +287.9      +394.5      +386.4
+in\_        hold FF     +53.8       +57.5       +45.4       +52.2
+cfg\_       setup SS    +416.6      +425.0      +438.5      +422.7
+cfg\_       hold FF     +91.2       +79.4       +63.9       +73.7
+rst_n       setup SS    +69.6       +65.7       +182.2      +181.9
+rst_n       hold FF     +139.0      +142.5      +72.6       +73.2
+ev_ready    setup SS    +210.3      +214.4      +257.5      +238.8
+ev_ready    hold FF     +72.0       +70.9       +48.2       +59.6
+ev\_        setup SS    +258.1      +330.2      +245.0      +312.4
+ev\_        hold FF     +31.6       +28.4       +32.4       +32.6
 scan_in     setup SS    cut         cut         cut         cut
-scan_in     hold FF     +27.7       +27.4       +91.0       +92.7
-scan_out    setup SS    +90.6       +114.3      +184.3      +192.4
-scan_out    hold FF     +145.2      +143.9      +108.8      +94.5
+scan_in     hold FF     +26.4       +26.0       +89.6       +90.3
+scan_out    setup SS    +143.6      +167.2      +237.0      +245.2
+scan_out    hold FF     +144.2      +142.9      +107.8      +93.5
 ==========  ==========  ==========  ==========  ==========  ==========
 
 The reset is the tightest input, because one spine register drives the reset

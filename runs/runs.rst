@@ -368,3 +368,23 @@ abstract SRAM model and are estimates.
      - 0
      - 12,989 and 72,772 die
      - eco_beside_banks.rst
+   * - shift on the scan flops, slice budgets 650 and 640 ps (working build, 2651f56)
+     - fmt_slice and alstonite_fmt
+     - full sign-off (PASS, PASS), flat timing (FAIL in its new budget report, slack met)
+     - slice +12.6, top +66.6, flat +6.5
+     - 0
+     - slice +14.3, top +8.4, flat +8.4 (FF)
+     - 0
+     - 0
+     - 12,989 and 72,772 die
+     - shift_and_budgets.rst
+   * - slice budgets 700 and 690 ps (working build, b951eb5)
+     - fmt_slice and alstonite_fmt
+     - full sign-off (PASS, PASS), flat timing and own checks (PASS)
+     - slice +12.6, top +66.6, flat +6.5
+     - 0
+     - slice +14.3, top +8.4, flat +8.4 (FF)
+     - 0
+     - 0
+     - 12,989 and 72,772 die
+     - shift_and_budgets.rst

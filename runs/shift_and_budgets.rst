@@ -1,0 +1,138 @@
+Shift timing of the gated registers and the slice's ev_valid and scan_out budgets
+==================================================================================
+
+Two timing checks were weaker than the specification asks. The shift mode
+held ``scan_en`` at 1, which leaves the gated registers unclocked in OpenSTA,
+and the slice's 300 ps output budget did not hold for ``ev_valid`` and
+``scan_out`` in the chip. Both are constraint changes on a design that is laid
+out. The machine's build folder was empty at the start, so every level was
+rebuilt from its sources, first at 2651f56 and then at b951eb5, in the working
+build (15 cores, 8 threads a tool). No clean ``make signoff`` has run at these
+sources.
+
+Shift mode
+----------
+
+**Cause.** Both shift constraint files held ``scan_en`` at 1 by case analysis.
+The constant reaches the test enable of every clock gate, and OpenSTA then
+passes no clock edge through the gate. Flat timing and the slice's shift views
+moved the case onto the scan flops by a procedure of their own, but the
+sign-off configurations, the hand-off constraints and the flow read the files
+as they were, and the flow's unconstrained-endpoint check read only the
+functional set.
+
+**Fix.** Both shift files now hold the SE pin of every scan flop at 1 and
+leave ``scan_en`` free, so the clocks pass the gates and the gates' test
+enables are timed from ``scan_en``. On a netlist from synthesis, which has no
+scan flop yet, nothing is held. The procedure that moved the case is gone, so
+sign-off, flat timing, the views and the hand-off read one set. The scan-stitch
+stage of both levels now checks the shift set's endpoints in an OpenROAD
+session of its own (``flow/check_constrained.tcl``), after the functional
+check.
+
+The check on the slice's stitched database (``3_2_scan_stitch.odb`` of the
+build at 2651f56) with the previous shift file::
+
+    Warning: There are 8032 unconstrained endpoints.
+    Error: check_constrained.tcl, 8 timing setup is incomplete
+
+and with the new file::
+
+    every endpoint is constrained by /work/main/constraints/fmt_slice_shift.sdc
+
+On the top's stitched database the previous file passes the same check,
+because the spine has no clock gate (no ICG cell in its netlist, 133 in the
+slice's). The slices' gated registers reach the top's timing only through the
+slice's shift views and in flat timing.
+
+Sign-off's count of timed endpoints of the slice, over both modes, rose from
+24,234 (release 1.0's row of ``runs/signoff.csv``) to 24,367, by the number of
+the slice's clock gates. The worst shift setup path now ends at a gate's test
+enable::
+
+    setup/shift/SS  4.7131 ns (at least 0), scan_en to u_packer.g_bank[0].g_unit[3].u_unit_gate.u_cell/SE
+
+Shift timing needed no repair at either level: the flow's hold repair already
+ran with ``scan_en`` free, so the chains' hold paths through gated registers
+were repaired with the rest.
+
+Slice output budgets
+--------------------
+
+**Cause.** Every slice output had 300 ps outside the slice, which leaves the
+slice 668 ps. Behind ``ev_valid`` the merger's handshake logic comes before a
+register, and ``scan_out`` runs on to the top's ``scan_out`` ports and their
+400 ps budget, so a slice that used its 668 ps on either would pass its own
+sign-off and fail the chip.
+
+**Measurement.** Flat timing now prints the spine's part of every slice budget
+in each placement (``spine part`` lines, functional mode at SS, counted from
+the mean clock arrival of the copy's registers), and fails without all 36
+lines. On the build at 2651f56, with first budgets of 650 ps for ``ev_valid``
+and 640 ps for ``scan_out``::
+
+    mean clock func  SS u_slice0  406.8 ps over 5790 registers
+    spine part func  SS u_slice0 ev_valid    557.6 ps  at u_slice0/output416/Y
+    spine part func  SS u_slice0 scan_out    628.5 ps  at u_slice0/wire2671/Y
+    spine part func  SS u_slice2 ev_valid    575.9 ps  at u_slice2/output416/Y
+
+The flat timing run of ``make signoff-own-flat_timing`` at 2651f56 failed in
+that report's first version (``get_pins -leaf is not a known keyword or
+flag``), with every slack met; the lines above are from the corrected script
+run by hand on the same layouts, which is the version committed at b951eb5.
+That left ``scan_out`` 11.5 ps of its 640 ps on the spine's side, while the
+slice kept 107.6 ps of its share (``output_setup/func/SS`` at ``scan_out[7]``).
+
+**Fix.** The budgets were set so that each side keeps about half of the
+path's spare time: 700 ps outside for ``ev_valid`` and 690 ps for
+``scan_out``, in the slice's functional constraints and in both slice
+sign-off configurations. The integration notes give the budget table with the
+spine's part of every group in all four placements.
+
+Results
+-------
+
+The slice's layout did not change with either constraint change: its sign-off
+figures at b951eb5 equal release 1.0's to the last digit, and the top's stages
+found their inputs unchanged and were not run again.
+
+==========================================  =====================  =====================
+Figure                                      Release 1.0            Working build, b951eb5
+==========================================  =====================  =====================
+``fmt_slice`` sign-off                      PASS, 29 passed        PASS, 28 passed
+``alstonite_fmt`` sign-off                  PASS, 30 passed        PASS, 29 passed
+Top setup SS, hold FF                       +66.6 ps, +8.4 ps      +66.6 ps, +8.4 ps
+Top hold, shift SS and FF                   not recorded           +29.1 ps, +8.4 ps
+Flat setup SS, hold FF, both modes          +6.5 ps, +8.4 ps       +6.5 ps, +8.4 ps
+Views against flat, over 5 ps               0 of 256               0 of 256
+Slice setup, func SS                        +12.6 ps               +12.6 ps
+Slice hold, func FF                         +14.3 ps               +14.3 ps
+Slice hold, shift SS and FF                 not recorded           +37.4 ps, +14.3 ps
+Slice timed endpoints                       24,234                 24,367
+Slice ``ev_valid`` output, SS               not budgeted apart     +122.6 ps of 268 ps
+Slice ``scan_out[7]`` output, SS            not budgeted apart     +57.6 ps of 278 ps
+Spine part, ``ev_valid``, worst placement   not measured           575.9 ps of 700 ps
+Spine part, ``scan_out``, worst placement   not measured           628.5 ps of 690 ps
+==========================================  =====================  =====================
+
+The release run's sign-off runs counted one item more because their
+``record`` check compared figures; the runs here wrote them (``--record``), so
+``record`` was not applicable. Release 1.0's flat figures are of the frozen
+design in its release run. The own checks (flat timing, threshold-voltage
+share, IR sum, latency, four-state, scan shift of both levels, both
+floorplan checks) passed at b951eb5. The summary of the runs, less the
+repeated lines::
+
+    slice        PASS  SIGNOFF PASS fmt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    top          PASS  SIGNOFF PASS alstonite_fmt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat_timing  PASS  FLAT TIMING PASS (final)
+
+The slice's sign-off took 388 s and the top's 1,613 s at 8 jobs. The slice's
+flow from synthesis to its views took 45 min at b951eb5 (51 min at 2651f56)
+and the top's 44 min at 2651f56.
+
+Not run
+-------
+
+- No clean ``make signoff`` from a fresh clone at these sources. The levels
+  were built and judged target by target in the working build.

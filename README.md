@@ -28,6 +28,17 @@ laid onto the frozen routed slice by the scripts in `eco/`
 (`runs/eco_layout.rst`). Both outlines are fixed: the slice at 103.68 x 125.28
 um, the top at 274.752 x 264.864 um, both goals in the locked limits.
 
+Since release 1.0 the shift constraints hold every scan flop's SE pin in
+place of `scan_en`, so that every register is clocked and timed in both modes,
+and the slice gives `ev_valid` and `scan_out` output budgets of their own
+(700 and 690 ps outside the slice), which the spine's measured part fits in all
+four placements (integration notes, budgets). With these constraints the
+frozen levels were rebuilt from an empty build folder in the working build at
+commit b951eb5 and signed off there: SIGNOFF PASS for `fmt_slice` and
+`alstonite_fmt`, with flat timing and every own check passing
+(`runs/shift_and_budgets.rst`). No clean `make signoff` from a fresh clone has
+run at these sources yet.
+
 Release 1.1 is in progress and not signed off, so release 1.0 stays the
 release, built from commit 0d09817. Release 1.1 lays the same change beside
 the banks and routes only the nets that it touches (`runs/eco_beside_banks.rst`).
@@ -85,7 +96,8 @@ estimates, and so is the power that the IR drop rests on (2.5 mW a bank).
 - A slice view holds one clock-to-output arc for the early and the late analysis, and the top's constraints derate it by 0.89 in the early analysis. In the release run the views agree with flat timing within 2.7 ps at every port group, but this rests on that fixed derate (`runs/fmt_slice_views.rst`).
 - Flat timing is the only check that sees a slew or capacitance limit inside a slice driven from the top: each level's sign-off stops at the other's boundary. The slice views now carry each input's slew limit, and the top's flow repairs to it (`runs/fmt_slice_views.rst`).
 - Release 1.0's final databases hold the tap and edge cells placed, not fixed; the finish stage now fixes them at both levels (at this commit's frozen build, sign-off passes with them fixed: `fmt_slice` 29 passed, `alstonite_fmt` 30).
-- In `shift` the resolved hand-off constraints take their reference register from OpenSTA's stock handling of clock gates, which clocks only the ungated registers.
+- No clean `make signoff` from a fresh clone has run with the shift constraints on the scan flops and the slice's `ev_valid` and `scan_out` budgets; the figures in `runs/shift_and_budgets.rst` come from the working build.
+- The flow checks the shift set's endpoints once, at scan stitching, and the functional set at every stage that repairs; later stages add only buffers.
 - The top's IR drop holds only for the bump pattern of `flow/alstonite_fmt/bumps.py`.
 - A rebuild repeats the layout and timing exactly, but the slice's databases from global route on differ in bytes (pin-access numbering), and the SPEF and GDS carry timestamps (`runs/fmt_slice_repeatability.rst`).
 
