@@ -424,7 +424,11 @@ Scan is full. Flip-flops are mapped to ``DFFHQN`` cells and swapped for
 placement. Each slice has 10 chains and the spine 6, each of at most 1,000
 flops, with room for the planned change's registers. ``scan_en`` drives the
 test enable of every clock gate, so shift reaches every register. The modes
-are ``func`` (0.998 ns) and ``shift`` (10 ns, ``scan_en`` high).
+are ``func`` (0.998 ns, ``scan_en`` low) and ``shift`` (10 ns). The shift
+constraints hold the scan flops' SE pins high rather than ``scan_en``, because
+a timer passes no clock through a gate whose test enable is constant, and
+the flow stops at scan stitching when either mode leaves an endpoint
+unconstrained.
 
 Floorplan
 ---------

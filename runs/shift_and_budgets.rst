@@ -52,6 +52,13 @@ enable::
 
     setup/shift/SS  4.7131 ns (at least 0), scan_en to u_packer.g_bank[0].g_unit[3].u_unit_gate.u_cell/SE
 
+The slice's hand-off constraints (``make handoff-constraints-slice``) passed
+their check against the flow's in all six sets, worst difference 0.0010 ps.
+The shift sets now take their reference register from the mean of every
+register, and at SS it is the functional set's
+(``u_event_builder.descriptors[443]$_DFF_P_/CLK``, 269.441 ps late). The
+top's sets were not run.
+
 Shift timing needed no repair at either level: the flow's hold repair already
 ran with ``scan_en`` free, so the chains' hold paths through gated registers
 were repaired with the rest.
