@@ -97,9 +97,10 @@ missing input. ``make handoff-constraints`` runs both steps for both levels.
 The check takes the written file as an input, so it runs again whenever the
 file changes.
 
-On the final layouts of the second clean run, all twelve sets passed the check
-(404 ports of the slice and 1,385 of the top in each), with a worst difference
-of 0.001 ps, which is the timer's single-precision rounding.
+On the frozen design's final layouts in the working build at commit
+b951eb5, all twelve sets passed the check (404 ports of the slice and 1,385
+of the top in each), with a worst difference of 0.001 ps, which is the
+timer's single-precision rounding.
 
 In the ``shift`` mode the SE pin of every scan flop is held high and
 ``scan_en`` itself is left free, because OpenSTA passes no clock through a

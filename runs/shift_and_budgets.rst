@@ -57,7 +57,8 @@ their check against the flow's in all six sets, worst difference 0.0010 ps.
 The shift sets now take their reference register from the mean of every
 register, and at SS it is the functional set's
 (``u_event_builder.descriptors[443]$_DFF_P_/CLK``, 269.441 ps late). The
-top's sets were not run.
+top's six sets (``make handoff-constraints-top``) passed too, worst
+difference 0.0010 ps. The sets of the layouts with the change were not run.
 
 Shift timing needed no repair at either level: the flow's hold repair already
 ran with ``scan_en`` free, so the chains' hold paths through gated registers

@@ -115,7 +115,7 @@ sign-off command `signoff`, which judges every level.
 | `make signoff` | the frozen levels and then the levels with the change, all four sign-off runs and the own checks of both, with a summary in `build/signoff/summary.txt` |
 | `make` or `make handoff` | the design with the change and its views in `build/handoff`, labelled, with constraints by level, mode and corner checked against the flow's (release 1.0 at commit 0d09817; at this commit the release 1.1 attempt) |
 | `make eco-src`, `make eco-equiv`, `make eco-views`, `make eco-top-final` | the change: patched sources, the netlist transplant onto the routed slice with its proof, the ECO slice to GDS and views, and the top with the ECO slice |
-| `make eco-marked-picture`, `make eco-hold` | the ECO slice's picture with the change's cells marked; the routed repair stage, not yet in the chain |
+| `make eco-marked-picture`, `make eco-hold` | the ECO slice's picture with the change's cells marked; the routed repair stage of the ECO slice |
 
 `build/` holds every result and is never committed. A stage reruns only when
 the content of its inputs changes.
