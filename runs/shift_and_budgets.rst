@@ -139,8 +139,44 @@ The slice's sign-off took 388 s and the top's 1,613 s at 8 jobs. The slice's
 flow from synthesis to its views took 45 min at b951eb5 (51 min at 2651f56)
 and the top's 44 min at 2651f56.
 
+With the change
+---------------
+
+The ECO levels at these sources are release 1.1's attempt at the change
+beside the banks (change beside the banks record). Laid onto the rebuilt
+frozen slice in 63 min, the ECO slice gives that record's second-run figures
+exactly. With the new constraints its shift mode times every register and
+passes (hold +33.3 ps at SS, +15.4 ps at FF), and the spine's parts with it
+stay within the budgets (``scan_out`` at most 636.6 ps of 690, at
+``u_slice0``, and ``ev_valid`` at most 582.5 ps of 700, at ``u_slice2``).
+The levels and own checks::
+
+    slice_eco    OPEN  SIGNOFF OPEN fmt_slice_eco (not signed off): 28 passed; open: slack, record
+    top_eco      OPEN  SIGNOFF OPEN alstonite_fmt_eco (not signed off): 30 passed; open: levels
+    flat_timing_eco FAIL  FLAT TIMING FAIL (final)
+    floorplan_eco FAIL  change beside the banks: 3664 of 3671, 1 away, 6 listed
+
+The top with the ECO slice fails only because the slice's run is open. Flat
+timing with the ECO slice misses setup at SS on the ECO slice's open endpoint
+in every copy::
+
+    u_slice2/u_packer.close_length[6]$_SDFFCE_PP0P_/D  -8.90 (VIOLATED)
+    u_slice3/u_packer.close_length[6]$_SDFFCE_PP0P_/D  -8.61 (VIOLATED)
+    u_slice0/u_packer.close_length[6]$_SDFFCE_PP0P_/D  -8.42 (VIOLATED)
+    u_slice1/u_packer.close_length[6]$_SDFFCE_PP0P_/D  -8.15 (VIOLATED)
+
+Both own checks' misses are now listed in ``signoff/pending``
+(``flat_timing_eco``, ``floorplan_eco``). The other own checks with the change
+(threshold-voltage share, IR sum, latency, four-state, scan shift of both
+levels, top floorplan) passed.
+
 Not run
 -------
 
 - No clean ``make signoff`` from a fresh clone at these sources. The levels
   were built and judged target by target in the working build.
+- The hand-off constraints of the layouts with the change, and ``make
+  handoff``.
+
+The landing tests (``.ci/run`` in a fresh clone with an empty ``HOME``)
+passed 18 of 18 at 7d99128 in 14 min.

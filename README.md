@@ -52,9 +52,13 @@ FF +15.4 ps (goal: the frozen slice's +14.3 ps) and 5,998 nets rerouted (goal
 It still misses setup by 3.4 ps at SS on one endpoint (open in
 `signoff/pending`), and the floorplan check's location rule by one hold buffer
 31.6 um below the macro row (3,664 of 3,671 cells beside the banks, 6 excepted
-hold buffers on frozen paths). The top with this ECO slice was not run. The
-sources at this commit therefore build that attempt, not release 1.0, with
-`make handoff`.
+hold buffers on frozen paths). The working build at b951eb5 repeats these
+figures exactly on the rebuilt frozen slice. There the top with this ECO slice
+signs off but for its `levels` check (SIGNOFF OPEN, 30 passed), and flat
+timing with it misses setup by 8.9 ps at SS on the same endpoint
+(`u_packer.close_length[6]`) in every copy, while every other own check with
+the change passes but the location rule. The sources at this commit
+therefore build that attempt, not release 1.0, with `make handoff`.
 
 The table gives release 1.0's figures, all from its release run.
 
