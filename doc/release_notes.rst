@@ -22,6 +22,14 @@ slice (Specification, Location of the change):
   change's loads off a frozen net over the slew limit and repairs hold on the
   extracted slice.
 - The finish stage leaves the tap and edge cells fixed at both levels.
+- The shift constraints of both levels hold the scan flops' SE pins high in
+  place of ``scan_en``, so the clock gates pass the clock and every register
+  is timed in shift, in sign-off, flat timing, the views and the hand-off
+  constraints alike. The flow fails at scan stitching on an endpoint that the
+  shift set leaves unconstrained.
+- The slice's outputs ``ev_valid`` and ``scan_out`` have budgets of their own,
+  700 ps and 690 ps outside the slice, which the spine's part fits in all four
+  placements (Integration notes, Port budgets).
 
 On the working build at the commit that records the second run (change
 beside the banks record), the ECO slice has 0 router violations and 0 DRC
@@ -30,9 +38,13 @@ slice's +14.3 ps and 5,998 nets rerouted (21,690 for release 1.0), and passes
 the frozen check and equivalence. It misses setup by 3.4 ps at SS on one
 endpoint (``signoff/pending``), and the location rule by one hold buffer
 31.6 um below the macro row (3,664 of 3,671 cells beside the banks, 6
-excepted). The top with this ECO slice, flat timing with it and the views
-were not run, and no clean release run was made. Release 1.0's figures below
-are unchanged.
+excepted). With the new shift and budget constraints, the working build at
+b951eb5 signs off the frozen levels (both SIGNOFF PASS, flat timing and every
+own check passing) and repeats the ECO slice's figures. The top with the ECO
+slice is open only on its ``levels`` check, and flat timing with it misses
+setup by 8.9 ps at SS on the ECO slice's open endpoint in every copy
+(Shift and budgets record). No clean release run was made. Release 1.0's
+figures below are unchanged.
 
 Release 1.0
 -----------
