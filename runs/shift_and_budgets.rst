@@ -179,4 +179,4 @@ Not run
   handoff``.
 
 The landing tests (``.ci/run`` in a fresh clone with an empty ``HOME``)
-passed 18 of 18 at 7d99128 in 14 min.
+passed 18 of 18 at 7d99128 in 14 min, and again at db0761a in 13 min.
