@@ -650,11 +650,15 @@ buffers included, lies in the ECO area or inside the outline of the macro row
 (the four banks) grown by 15 um on every side, within the core. An exception
 is listed by name pattern in the ECO's layout settings
 (``ECO_LOCATION_EXCEPTIONS``) with its reason here. One is listed:
-``eco_hold_*``, the hold buffers of the routed repair's first pass, which
-repairs every endpoint to the frozen slice's margin, frozen ones included. A
-frozen path that the change leaves short of hold (its clock moved by the
-change's taps, or its logic made faster by the setup stage's threshold swaps)
-lies where the frozen slice placed it, and its buffer stands on it. The floorplan check judges
+``eco_hold_*``, the routed repair's hold buffers in front of a frozen
+endpoint: every buffer of its first pass, which repairs every endpoint to the
+frozen slice's margin, frozen ones included, and each buffer of its second
+pass that drives only frozen loads, directly or through more of that pass's
+buffers, where a net of the change reaches a frozen register. A frozen path
+that the change leaves short of hold (its clock moved by the change's taps,
+its launching net loaded by the change, or its logic made faster by the setup
+stage's threshold swaps) lies where the frozen slice placed it, and its buffer
+stands on it. The floorplan check judges
 the rule on the final ECO slice against the frozen final slice. The 15 um
 reach is the ECO area's own depth below the row (12.8 um) and one more row of
 bins: it gives the change about 1,480 um2 of free sites for its 545 um2
@@ -711,7 +715,10 @@ that clocks it earlier. The change's loads on a frozen net over the slew limit
 move behind a buffer of their own at their centre. Hold is repaired to 16 ps
 at every endpoint, frozen ones included, so that the ECO slice keeps at least
 the frozen slice's hold margin at FF, and to 20 ps on the change's own nets.
-What moved is routed again in the same way.
+What moved is routed again in the same way. The routed slice is then
+extracted again, and a new register that still launches a path within 12 ps
+of a setup miss takes the faster threshold flavour of its size, which moves
+no pin and no wire.
 Flat hold at FF is checked after the change in all four placements.
 
 Verification of the change

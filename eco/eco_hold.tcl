@@ -290,6 +290,52 @@ foreach inst [$block getInsts] {
 puts "eco_hold: $held_nets nets and $held_cells frozen cells held for the change's own hold repair"
 repair_timing -hold -hold_margin $::env(ECO_CHANGE_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Name this pass's buffers that stand in front of a frozen endpoint as the first pass's are
+# A net of the change can also reach a frozen register, and this pass then repairs that frozen
+# endpoint as well: in the second run of the change beside the banks record, hold8297 stood between
+# select's sel_valid, whose net the change loads, and the packer's close_end[1] scan input, 31.6 um
+# from the macro row. Such a buffer drives only frozen loads, directly or through more of this
+# pass's buffers, and stands at the frozen endpoint where the frozen slice placed it, which is
+# the location rule's reason for eco_hold_*.
+set second {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] || [string match eco_hold_* $name] || [string match slew_buffer_* $name]} continue
+  dict set second $name $inst
+}
+proc frozen_loads_only {inst second masters change} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set name [[$load getInst] getName]
+      if {[dict exists $second $name]} {
+        if {![frozen_loads_only [$load getInst] $second $masters $change]} {
+          return 0
+        }
+      } elseif {![dict exists $masters $name] || [dict exists $change $name]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+# Every buffer is judged before any is renamed, since the walk finds this pass's buffers by name.
+set frozen_ends [dict filter $second script {name inst} {frozen_loads_only $inst $second $masters $change}]
+dict for {name inst} $frozen_ends {
+  puts "eco_hold: $name of the second hold pass drives frozen loads only, named eco_hold_$renamed"
+  $inst rename "eco_hold_$renamed"
+  incr renamed
+}
+set renamed_second [dict size $frozen_ends]
+puts "eco_hold: $renamed_second buffers of the second hold pass named eco_hold_*, [expr {[dict size $second] - $renamed_second}] left"
 eco_release_frozen
 set_dont_use $::env(HOLD_BUFFERS)
 set buffers {}

@@ -75,7 +75,7 @@ eco-equiv: eco-netlist
 # Place, clock, stitch and repair the change beside the banks on the frozen layout, every frozen
 # cell locked, then route only the nets that it touched, every other wire held, and finish it with
 # the slice's own stages
-.PHONY: eco-layout eco-grt eco-route eco-setup eco-hold eco-unbound eco-final eco-compare eco-final-equiv eco-views
+.PHONY: eco-layout eco-grt eco-route eco-setup eco-hold eco-unbound eco-flavour eco-final eco-compare eco-final-equiv eco-views
 
 # Run an ECO stage: name, script, input database, further settings
 eco_stage = $(STAGE) $(ECO_RESULTS)/$(1).stamp \
@@ -128,8 +128,16 @@ eco-hold: eco-setup
 eco-unbound: eco-hold
 	@$(call eco_stage,5_4_unbound,$(FMT_ROOT)/eco/eco_unbound.tcl,5_3_hold.odb)
 
-eco-final: eco-unbound
-	@$(call eco_stage,6_final,$(FLOW_DIR)/finish.tcl,5_4_unbound.odb,ROUTED_STAGE=5_4_unbound)
+# On the routed slice, extracted again, a new register that launches a path short of
+# ECO_FLAVOUR_SETUP_MARGIN takes the fast flavour of its size; the stage fails on a setup miss, or on
+# hold under the frozen slice's margin at FF (14.3 ps in the release 1.0 run).
+ECO_FLAVOUR_SETUP_MARGIN ?= 12
+ECO_FLAVOUR_HOLD_FLOOR ?= 14.3
+eco-flavour: eco-unbound
+	@$(call eco_stage,5_5_flavour,$(FMT_ROOT)/eco/eco_flavour.tcl,5_4_unbound.odb $(FLOW_DIR)/fmt_slice/extract.tcl,ECO_FLAVOUR_SETUP_MARGIN=$(ECO_FLAVOUR_SETUP_MARGIN) ECO_FLAVOUR_HOLD_FLOOR=$(ECO_FLAVOUR_HOLD_FLOOR))
+
+eco-final: eco-flavour
+	@$(call eco_stage,6_final,$(FLOW_DIR)/finish.tcl,5_5_flavour.odb,ROUTED_STAGE=5_5_flavour)
 	@$(STAGE) $(ECO_FINAL)/6_final_gds.stamp $(ECO_FINAL)/6_final.def -- \
 	  $(ORFS) DESIGN_CONFIG=$(ECO_CONFIG) RESULTS_DIR=$(ECO_FINAL) do-gds
 

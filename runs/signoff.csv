@@ -43,15 +43,15 @@ fmt_slice,timed_endpoints,24367
 fmt_slice,wire_length_um,170091
 fmt_slice_eco,bench_crossing_cycles,25
 fmt_slice_eco,bench_overflow_regions,0
-fmt_slice_eco,cell_area_um2,5081.99
+fmt_slice_eco,cell_area_um2,5079.6
 fmt_slice_eco,core_area_um2,12499.1
 fmt_slice_eco,die_area_um2,12989
 fmt_slice_eco,excepted_endpoints,0
 fmt_slice_eco,exceptions,2
-fmt_slice_eco,hold_slack_ns,0.011401
+fmt_slice_eco,hold_slack_ns,0.01538
 fmt_slice_eco,period_ns,0.998
-fmt_slice_eco,power_mw,28.801
-fmt_slice_eco,setup_slack_ns,0.012402
+fmt_slice_eco,power_mw,28.8877
+fmt_slice_eco,setup_slack_ns,0.012167
 fmt_slice_eco,synth_cells,27809
-fmt_slice_eco,timed_endpoints,25638
-fmt_slice_eco,wire_length_um,195692
+fmt_slice_eco,timed_endpoints,25785
+fmt_slice_eco,wire_length_um,206025
