@@ -20,7 +20,9 @@ slice (Specification, Location of the change):
   scan-enable pins hang on buffers of their own in the zone.
 - A routed repair stage sizes new registers, retaps a gate, buffers the
   change's loads off a frozen net over the slew limit and repairs hold on the
-  extracted slice.
+  extracted slice. A last stage extracts the routed slice again and gives
+  each new register that launches a path within 12 ps of a setup miss the
+  fast threshold flavour of its size, which moves no wire.
 - The finish stage leaves the tap and edge cells fixed at both levels.
 - The shift constraints of both levels hold the scan flops' SE pins high in
   place of ``scan_en``, so the clock gates pass the clock and every register
@@ -31,20 +33,18 @@ slice (Specification, Location of the change):
   700 ps and 690 ps outside the slice, which the spine's part fits in all four
   placements (Integration notes, Port budgets).
 
-On the working build at the commit that records the second run (change
-beside the banks record), the ECO slice has 0 router violations and 0 DRC
-errors, no pin over its slew limit, hold at FF +15.4 ps against the frozen
-slice's +14.3 ps and 5,998 nets rerouted (21,690 for release 1.0), and passes
-the frozen check and equivalence. It misses setup by 3.4 ps at SS on one
-endpoint (``signoff/pending``), and the location rule by one hold buffer
-31.6 um below the macro row (3,664 of 3,671 cells beside the banks, 6
-excepted). With the new shift and budget constraints, the working build at
-b951eb5 signs off the frozen levels (both SIGNOFF PASS, flat timing and every
-own check passing) and repeats the ECO slice's figures. The top with the ECO
-slice is open only on its ``levels`` check, and flat timing with it misses
-setup by 8.9 ps at SS on the ECO slice's open endpoint in every copy
-(Shift and budgets record). No clean release run was made. Release 1.0's
-figures below are unchanged.
+In the working build at e945d80 (third run of the change beside the banks
+record), with the new shift and budget constraints, the ECO slice signs off
+(``fmt_slice_eco`` SIGNOFF PASS, 30 passed: setup +12.2 ps at SS, hold
++15.4 ps at FF against the frozen slice's +14.3 ps, 0 router violations, 0 DRC
+errors, 5,998 nets rerouted against 21,690 for release 1.0), and so does the
+top with it (``alstonite_fmt_eco``, 31 passed). Flat timing with the ECO slice
+passes (setup +6.7 ps, hold +8.4 ps at FF, 0 of 256 view entries over 5 ps),
+as do the location rule (3,664 of 3,671 cells beside the banks, 7 listed, 0
+away) and every other own check of the ECO levels. The frozen levels signed
+off in the working build at b951eb5 (both SIGNOFF PASS, flat timing and every
+own check passing; Shift and budgets record). No release run was made for
+1.1. Release 1.0's figures below are unchanged.
 
 Release 1.0
 -----------

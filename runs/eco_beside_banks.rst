@@ -279,6 +279,84 @@ cell: 3,664 of 3,671 new cells lie beside the banks, 6 are ``eco_hold_*``
 the change that starts at a frozen register of select, lies 31.6 um below the
 row. The second pass's buffers were not named into the exception in this run.
 
+Third run: the routed repair timed on its own wires
+---------------------------------------------------
+
+The third run (working build at e945d80, 8 threads a tool) keeps the layout,
+global-route, route and setup stages of the second, whose inputs did not
+change, and runs again from the routed repair stage, for the two misses that
+the second run left:
+
+===========================================  ====================================================
+What was seen                                Cause and fix
+===========================================  ====================================================
+Setup -3.4 ps at SS in sign-off,             Read on the final database with sign-off's SPEF: the
+``u_threshold.threshold_count[1]`` to        two paths to ``close_length[6]`` start at new SDFHx1
+``u_packer.close_length[6]``                 registers of the threshold stage, clocked at 304 and
+                                             291 ps against the packer register's 246 ps;
+                                             ``threshold_region[1]`` drives 19.3 fF at a 186 ps
+                                             slew (148 ps from clock to output), and every cell
+                                             between is SLVT already. The repair stage read these
+                                             paths on the setup stage's extraction, before the
+                                             nets that it moved were routed. A new stage
+                                             (``eco/eco_flavour.tcl``, ``5_5_flavour``) extracts
+                                             the routed slice again and gives each new register
+                                             that launches a path within 12 ps of a miss the SLVT
+                                             flavour of its size, which moves no pin or wire. It
+                                             fails on a setup miss, or on hold at FF under the
+                                             frozen slice's 14.3 ps.
+``hold8297`` 31.6 um below the macro row     A buffer of the second hold pass between select's
+                                             ``sel_valid`` (whose net the change loads) and the
+                                             packer's ``close_end[1]`` scan input: a frozen
+                                             endpoint, where the frozen slice placed it. The
+                                             second pass's buffers that drive only frozen loads
+                                             now take the ``eco_hold_*`` names of the location
+                                             rule's exception, whose reason the specification
+                                             states for both passes.
+===========================================  ====================================================
+
+The stage's lines (``5_5_flavour.log``)::
+
+    eco_flavour: before: setup -3.44 ps, hold ss 33.30 ps, hold ff 15.38 ps
+    eco_flavour: round 1: u_threshold.threshold_count\[1\]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+    eco_flavour: round 1: u_threshold.threshold_region\[1\]$_SDFF_PN0_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+    eco_flavour: round 1: setup 6.36 ps, hold ss 33.33 ps, hold ff 15.38 ps
+    eco_flavour: round 2: u_threshold.threshold_count\[3\]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+    eco_flavour: round 2: setup 12.17 ps, hold ss 33.33 ps, hold ff 15.38 ps
+    eco_flavour: 3 new registers given the fast flavour
+
+Its extraction read the second run's slack exactly (-3.44 ps, sign-off
+-3.4 ps), and sign-off then read the stage's last figure (+12.167 ps). The
+routed repair stage named ``hold8297`` ``eco_hold_8`` (1 of the second pass's
+13 buffers), and its placement, routing and figures otherwise equal the second
+run's (98 nets routed again, 0 markers, 0 antennas; the marked picture is
+unchanged).
+
+Sign-off, working build (``make signoff-slice-eco``, then
+``make signoff-top-eco``; 8 threads a tool)::
+
+    SIGNOFF PASS fmt_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS alstonite_fmt_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The first slice run (with ``--record``, 424 s) failed only on the pending rows
+``fmt_slice_eco:slack`` and ``fmt_slice_eco:record``, under which nothing
+failed; they were removed, and the run above (435 s) passed. The top's run
+took 1,580 s. The own checks of the ECO levels (``make -k signoff-own-eco``)
+pass, flat timing among them::
+
+    setup func  SS  wns      6.7 ps  tns        0.0 ps  failing endpoints 0
+    hold  func  FF  wns      8.4 ps  tns        0.0 ps  failing endpoints 0
+    256 entries compared, 0 differ by more than 5 ps
+    FLAT TIMING PASS (final), paths in /work/main/build/checks/flat_timing_eco/reports
+
+and the floorplan check's location rule::
+
+    pass   change beside the banks            3664 of 3671, 0 away in the ECO area or within 15 um of the macro row, 7 listed
+
+The rows ``flat_timing_eco`` and ``floorplan_eco`` are removed from
+``signoff/pending``. The routed clock arrivals of the new registers were not
+measured again: the stage moved no clock pin or wire.
+
 The frozen levels at this commit
 --------------------------------
 
@@ -334,6 +412,12 @@ cells added, removed, resized, moved       3,734, 359, 79, 0       3,645, 359, 3
 sign-off                                   SIGNOFF PASS            fails routing, drc,     open on setup and the
                                                                    electrical, slack       record
 =========================================  ======================  ======================  ======================
+
+The third run equals the second in every row of the table but three: setup
+at SS +12.2 ps, the location rule 3,664 of 3,671 beside the banks with 7
+listed and 0 away, and sign-off SIGNOFF PASS (``fmt_slice_eco`` 30 passed,
+``alstonite_fmt_eco`` 31). Its resized cells are still 266, since sign-off
+counts frozen cells only, and the three registers of the flavour stage are new.
 
 1.0's ``nets_rerouted`` is the figure of a clean run at 1.0's sources that
 this record did not repeat. The resized cells are the setup stage's threshold

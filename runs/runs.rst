@@ -388,3 +388,13 @@ abstract SRAM model and are estimates.
      - 0
      - 12,989 and 72,772 die
      - shift_and_budgets.rst
+   * - change beside the banks, third run: routed flavour stage (working build, e945d80)
+     - fmt_slice_eco and alstonite_fmt_eco
+     - full sign-off (PASS, PASS), flat timing and own checks with the change (PASS)
+     - slice +12.2, top +67.7, flat +6.7
+     - 0
+     - slice +15.4, top +8.4, flat +8.4 (FF)
+     - 0 (global route of the open nets)
+     - 0
+     - 12,989 and 72,772 die
+     - eco_beside_banks.rst

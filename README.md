@@ -43,22 +43,20 @@ Release 1.1 is in progress and not signed off, so release 1.0 stays the
 release, built from commit 0d09817. Release 1.1 lays the same change beside
 the banks and routes only the nets that it touches (`runs/eco_beside_banks.rst`).
 Global routing holds every frozen wire; the detailed router routes the open
-nets with the frozen wires in place as its initial routing, and a routed
-repair stage sizes, retaps, buffers and repairs hold on the extracted slice.
-On the working build at the commit that records its second run, the ECO slice
-has 0 router violations and 0 DRC errors, no pin over its slew limit, hold at
-FF +15.4 ps (goal: the frozen slice's +14.3 ps) and 5,998 nets rerouted (goal
-6,000; 21,690 in 1.0), and passes the frozen check and the equivalence proof.
-It still misses setup by 3.4 ps at SS on one endpoint (open in
-`signoff/pending`), and the floorplan check's location rule by one hold buffer
-31.6 um below the macro row (3,664 of 3,671 cells beside the banks, 6 excepted
-hold buffers on frozen paths). The working build at b951eb5 repeats these
-figures exactly on the rebuilt frozen slice. There the top with this ECO slice
-signs off but for its `levels` check (SIGNOFF OPEN, 30 passed), and flat
-timing with it misses setup by 8.9 ps at SS on the same endpoint
-(`u_packer.close_length[6]`) in every copy, while every other own check with
-the change passes but the location rule. The sources at this commit
-therefore build that attempt, not release 1.0, with `make handoff`.
+nets with the frozen wires in place as its initial routing; a routed repair
+stage sizes, retaps, buffers and repairs hold on the extracted slice, and a
+last stage extracts the routed slice again and gives the new registers that
+still launch near-critical paths the fast threshold flavour, which moves no
+wire. In the working build at e945d80 (third run of that record) the ECO
+slice signs off: SIGNOFF PASS for `fmt_slice_eco` (30 passed; setup +12.2 ps
+at SS, hold +15.4 ps at FF against the frozen slice's +14.3 ps, 0 router
+violations and 0 DRC errors, 5,998 nets rerouted against a goal of 6,000) and
+for `alstonite_fmt_eco` (31 passed). Flat timing with it passes (setup
++6.7 ps, hold +8.4 ps at FF, 0 of 256 view entries over 5 ps), and so does
+every own check of the ECO levels, the location rule among them (3,664 of
+3,671 cells beside the banks, 7 listed hold buffers on frozen paths, 0 away).
+No release run has been made for 1.1. The sources at this commit build that
+attempt, not release 1.0, with `make handoff`.
 
 The table gives release 1.0's figures, all from its release run.
 
@@ -90,17 +88,16 @@ estimates, and so is the power that the IR drop rests on (2.5 mW a bank).
 ## Known weaknesses
 
 - Release 1.0's change does not lie beside the banks: 3 of its 3,734 cells are in the ECO area and the rest up to 54 um from it, beside select and the sorter, and every signal and clock wire of its slice is routed again (`runs/eco_layout.rst`). It stays open under `eco_location` in `signoff/pending` until release 1.1 lands.
-- The change beside the banks (release 1.1, not signed off) misses setup by 3.4 ps at SS, `u_threshold.threshold_count[1]` to `u_packer.close_length[6]`: the routed repair stage decides its sizing and retap on the setup stage's extraction with the nets that it moves unrouted, and read that path over 12 ps (`runs/eco_beside_banks.rst`).
-- In that run one hold buffer of the repair's second pass (`hold8297`, on a net of the change from a frozen register of select) lies 31.6 um below the macro row, so the floorplan check fails the location rule; only the first pass's buffers are named `eco_hold_*`, the listed exception.
 - The detailed router stops on `u_select.sel_cand[205]/D` without an access point (DRT-1231) whenever it moves that frozen net, so the net is routed with the change (`ECO_ROUTE_FREED`); another such pin costs a route of about 35 minutes before the retry frees it.
 - The routed clock nets lose the tree's non-default rule while the detailed router runs (their vias at the sinks' pins stand closer to the rails than the rule's spacing), and get it back after; a frozen clock net that the router moves is routed at the default spacing.
 - In both runs of the change beside the banks 28 of the 344 new registers are clocked outside the packer's range at placement; once routed, 11 in the first attempt and 31 in the second (270 to 326 ps against the packer's 258 to 313 ps).
 - The setup stage's threshold swaps act on frozen cells too (309 resized in the first attempt, 266 in the second run, each in its own footprint).
-- `duplicates` finds code repeated by the change beside the banks: `tree_below` in `eco/eco_common.tcl` repeats the tree walk of `flow/fmt_slice/cts.tcl`, and `eco/eco_route.tcl` and `eco/eco_hold.tcl` repeat the marker count of `flow/common.tcl`. They stay because merging them edits scripts that the frozen slice's stages read, which would rebuild it; `split_cells` and `split_sinks` are now one procedure. The routed repair's second hold pass repeats the frozen-cell hold of `eco_hold_frozen` (`eco/eco_hold.tcl`, `eco/eco_common.tcl`); it stays until that stage runs again.
+- `duplicates` finds code repeated by the change beside the banks: `tree_below` in `eco/eco_common.tcl` repeats the tree walk of `flow/fmt_slice/cts.tcl`, and `eco/eco_route.tcl` and `eco/eco_hold.tcl` repeat the marker count of `flow/common.tcl`. They stay because merging them edits scripts that the frozen slice's stages read, which would rebuild it; `split_cells` and `split_sinks` are now one procedure. The routed repair's second hold pass repeats the frozen-cell hold of `eco_hold_frozen` (`eco/eco_hold.tcl`, `eco/eco_common.tcl`); it stays, because merging them edits `eco/eco_common.tcl`, which every ECO stage reads, and would build the whole ECO slice again.
 - A slice view holds one clock-to-output arc for the early and the late analysis, and the top's constraints derate it by 0.89 in the early analysis. In the release run the views agree with flat timing within 2.7 ps at every port group, but this rests on that fixed derate (`runs/fmt_slice_views.rst`).
 - Flat timing is the only check that sees a slew or capacitance limit inside a slice driven from the top: each level's sign-off stops at the other's boundary. The slice views now carry each input's slew limit, and the top's flow repairs to it (`runs/fmt_slice_views.rst`).
 - Release 1.0's final databases hold the tap and edge cells placed, not fixed; the finish stage now fixes them at both levels (at this commit's frozen build, sign-off passes with them fixed: `fmt_slice` 29 passed, `alstonite_fmt` 30).
 - No clean `make signoff` from a fresh clone has run with the shift constraints on the scan flops and the slice's `ev_valid` and `scan_out` budgets; the figures in `runs/shift_and_budgets.rst` come from the working build.
+- The setup stages of the slice and of the ECO slice (`flow/fmt_slice/route_setup.tcl`) run `flow/fmt_slice/extract.tcl` without counting it among their stamped inputs, so an edit to it alone does not rebuild them; the ECO's flavour stage counts it. Its last edit left the slice's extraction as it was (the routed stage is now a setting whose default is the slice's routing).
 - The flow checks the shift set's endpoints once, at scan stitching, and the functional set at every stage that repairs; later stages add only buffers.
 - The top's IR drop holds only for the bump pattern of `flow/alstonite_fmt/bumps.py`.
 - A rebuild repeats the layout and timing exactly, but the slice's databases from global route on differ in bytes (pin-access numbering), and the SPEF and GDS carry timestamps (`runs/fmt_slice_repeatability.rst`).
