@@ -161,7 +161,7 @@ define handoff_label
 	  echo; \
 	  if [ -f $$summary ]; then \
 	    cp -p $$summary signoff/summary.txt; \
-	    echo "Own checks, from make signoff: $$(grep -m 1 '^commit' $$summary), $$(grep '^overall' $$summary || echo 'no overall verdict')"; \
+	    echo "Own checks, from make signoff: $$(grep -m 1 '^commit' $$summary), $$(grep '^overall' $$summary | tail -n 1 | grep . || echo 'no overall verdict')"; \
 	  else \
 	    echo "Own checks: make signoff not run"; \
 	  fi; \
@@ -175,7 +175,8 @@ endef
 # Sum every file of a hand-off
 handoff_manifest = cd $(1) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 
-# Release 1.0: the slice with the minimum-pT ECO, placed four times in the frozen top
+# The slice with the minimum-pT ECO, placed four times in the frozen top: at this commit the release
+# 1.1 candidate, which is not a release (commit 0d09817 collects release 1.0)
 HANDOFF = $(FMT_ROOT)/build/handoff
 HANDOFF_RUNS = fmt_slice alstonite_fmt fmt_slice_eco alstonite_fmt_eco
 
@@ -189,10 +190,10 @@ handoff: eco-views eco-top-views eco-handoff-constraints
 	cp -p $(FMT_ROOT)/eco/*.tcl $(FMT_ROOT)/eco/*.patch $(FMT_ROOT)/eco/*.py $(HANDOFF).partial/eco/
 	@printf '%s\n' "$$HANDOFF_README" > $(HANDOFF).partial/README
 
-	$(call handoff_label,$(HANDOFF).partial,Alstonite-FMT release 1.0$(comma) with the minimum-pT ECO,$(HANDOFF_RUNS))
+	$(call handoff_label,$(HANDOFF).partial,Alstonite-FMT release 1.1 candidate$(comma) with the minimum-pT ECO beside the banks$(comma) not a release,$(HANDOFF_RUNS))
 	@$(call handoff_manifest,$(HANDOFF).partial)
 	@rm -rf $(HANDOFF) && mv $(HANDOFF).partial $(HANDOFF)
-	@echo "release 1.0 hand-off in $(HANDOFF)"
+	@echo "release 1.1 candidate hand-off in $(HANDOFF)"
 
 # The frozen design, before the ECO
 HANDOFF_FROZEN = $(FMT_ROOT)/build/handoff_frozen
@@ -206,16 +207,19 @@ handoff-frozen: slice-final-views top-views handoff-constraints
 
 # Hand-off guide
 define HANDOFF_README
-Alstonite-FMT release 1.0, with the minimum-pT ECO
-==================================================
+Alstonite-FMT release 1.1 candidate, with the minimum-pT ECO
+============================================================
 
-This folder holds release 1.0 of Alstonite-FMT, the output formatter of a
-Level-1 trigger correlator, in ASAP7 at 1.002 GHz. The block alstonite_fmt
+This folder holds the release 1.1 candidate of Alstonite-FMT, the output
+formatter of a Level-1 trigger correlator, in ASAP7 at 1.002 GHz. It is not a
+release: release 1.0 is collected by make handoff at commit 0d09817, and
+release 1.1 waits for a release run. The block alstonite_fmt
 places the slice fmt_slice four times around its spine. The slice carries the
 minimum-pT ECO: a programmable minimum pT for each candidate type in place of
 zero-pT suppression, and a count of suppressed candidates in the spare bits of
-the region header. The ECO is laid onto the frozen routed slice and leaves
-the slice's outline, pins and macro placement unchanged. The top's own layout
+the region header. The ECO is laid onto the frozen routed slice beside the
+SRAM banks, routes only the nets that it touches, and leaves the slice's
+outline, pins and macro placement unchanged. The top's own layout
 is the frozen one, and its GDS carries the ECO slice.
 
 RELEASE names the commit of the checkout that collected this folder, each
