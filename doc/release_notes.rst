@@ -4,7 +4,8 @@ Release notes
 Release 1.1, in progress
 ------------------------
 
-Release 1.1 is not signed off, and release 1.0 stays the release: its commit,
+Release 1.1 is not released: its levels pass sign-off, but no release run
+has been made, and release 1.0 stays the release: its commit,
 0d09817, keeps building it with ``make handoff``. Release 1.1 carries the same
 change with the same function, patches and tests, laid out again on the frozen
 slice (Specification, Location of the change):
@@ -43,8 +44,10 @@ passes (setup +6.7 ps, hold +8.4 ps at FF, 0 of 256 view entries over 5 ps),
 as do the location rule (3,664 of 3,671 cells beside the banks, 7 listed, 0
 away) and every other own check of the ECO levels. The frozen levels signed
 off in the working build at b951eb5 (both SIGNOFF PASS, flat timing and every
-own check passing; Shift and budgets record). No release run was made for
-1.1. Release 1.0's figures below are unchanged.
+own check passing; Shift and budgets record). A clean ``make signoff`` in a
+fresh clone, whose ECO levels built at 1886e3d, repeated every figure and
+passed every item (Shift and budgets record, clean run). No release run
+(``--release``) was made for 1.1. Release 1.0's figures below are unchanged.
 
 Release 1.0
 -----------

@@ -354,7 +354,10 @@ and the floorplan check's location rule::
     pass   change beside the banks            3664 of 3671, 0 away in the ECO area or within 15 um of the macro row, 7 listed
 
 The rows ``flat_timing_eco`` and ``floorplan_eco`` are removed from
-``signoff/pending``. The routed clock arrivals of the new registers were not
+``signoff/pending``. ``make handoff`` on the same build (1,483 s, the top's
+views of the ECO level and the hand-off constraints of both ECO levels)
+passes every set's check against the flow's constraints, twelve sets, worst
+difference 0.0010 ps (``fmt_slice_shift_SS`` and the top's three shift sets). The routed clock arrivals of the new registers were not
 measured again: the stage moved no clock pin or wire.
 
 The frozen levels at this commit

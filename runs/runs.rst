@@ -398,3 +398,13 @@ abstract SRAM model and are estimates.
      - 0
      - 12,989 and 72,772 die
      - eco_beside_banks.rst
+   * - fifth clean run (c02fe9d, ECO levels at 1886e3d)
+     - all four levels
+     - full sign-off (PASS, PASS, PASS, PASS), flat timing and every own check (PASS)
+     - slice +12.6, top +66.6, ECO slice +12.2, ECO top +67.7, flat +6.5 and +6.7
+     - 0
+     - slice +14.3, top +8.4, ECO slice +15.4, ECO top +8.4, flat +8.4 (FF)
+     - 0
+     - 0
+     - 12,989 and 72,772 die
+     - shift_and_budgets.rst

@@ -165,18 +165,102 @@ in every copy::
     u_slice0/u_packer.close_length[6]$_SDFFCE_PP0P_/D  -8.42 (VIOLATED)
     u_slice1/u_packer.close_length[6]$_SDFFCE_PP0P_/D  -8.15 (VIOLATED)
 
-Both own checks' misses are now listed in ``signoff/pending``
+Both own checks' misses were then listed in ``signoff/pending``
 (``flat_timing_eco``, ``floorplan_eco``). The other own checks with the change
 (threshold-voltage share, IR sum, latency, four-state, scan shift of both
-levels, top floorplan) passed.
+levels, top floorplan) passed. The third run of the change beside the banks
+record (e945d80) mends the setup miss and the location rule, and the rows are
+gone; the clean run below judges it.
+
+Clean run
+---------
+
+``make signoff`` ran in a fresh clone, with an empty build folder and the
+locked limits beside it, on 15 cores at 8 threads a tool. The clone was laid
+at c02fe9d and brought forward to 4d839fb and then 1886e3d while its frozen
+levels were judged, before its ECO levels began, so that they build the third
+run of the change beside the banks record. Between c02fe9d and 1886e3d only the
+ECO's scripts, ``flow/eco.mk``, the hand-off's labels, the records and
+``signoff/pending`` changed, and ``flow/fmt_slice/extract.tcl``, which the
+frozen slice had already run and whose default stage is the one that it read.
+The summary's header therefore names c02fe9d.
+
+Wall times (stamps and logs of the clone): the slice from synthesis to its
+views 50 min (17:53 to 18:43), its sign-off 529 s beside the top's back end
+(34 min); the top's sign-off 1,239 s; the frozen own checks 12 min; the ECO
+slice from its sources to its views 65 min; its sign-off 468 s beside the
+ECO top's copy and GDS (6 min); the ECO top's sign-off 1,511 s; the ECO own
+checks 15 min; 13,758 s (3 h 49 min) in all.
+
+The summary (``build/signoff/summary.txt``)::
+
+    make signoff in /var/cache/clean9/repo
+    commit c02fe9d
+
+    slice        PASS  SIGNOFF PASS fmt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    top          PASS  SIGNOFF PASS alstonite_fmt: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat_timing  PASS  FLAT TIMING PASS (final), paths in build/checks/flat_timing/reports
+    vt           PASS  VT PASS: SLVT at most 32.0% at each level and overall
+    ir_sum       PASS  IR SUM PASS: slice and top together at most 2.0% on every rail
+    latency      PASS  LATENCY PASS
+    xcheck       PASS  PASS: no control output unknown after reset
+    scan         PASS  PASS: scan shift of fmt_slice
+    top_scan     PASS  PASS: scan shift of alstonite_fmt
+    floorplan    PASS  floorplan check passed
+    top_floorplan PASS  top floorplan PASS
+    slice_eco    PASS  SIGNOFF PASS fmt_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    top_eco      PASS  SIGNOFF PASS alstonite_fmt_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    flat_timing_eco PASS  FLAT TIMING PASS (final), paths in build/checks/flat_timing_eco/reports
+    vt_eco       PASS  VT PASS: SLVT at most 32.0% at each level and overall
+    ir_sum_eco   PASS  IR SUM PASS: slice and top together at most 2.0% on every rail
+    latency_eco  PASS  LATENCY PASS
+    xcheck_eco   PASS  PASS: no control output unknown after reset
+    scan_eco     PASS  PASS: scan shift of fmt_slice
+    top_scan_eco PASS  PASS: scan shift of alstonite_fmt
+    floorplan_eco PASS  floorplan check passed
+    top_floorplan_eco PASS  top floorplan PASS
+
+    overall PASS
+
+The frozen levels' figures equal those of the working build at b951eb5 above,
+to the last digit: slice setup +12.6 ps at SS, hold +14.3 ps at FF and shift
+hold +37.4 ps at SS; top setup +66.6 ps, hold +8.4 ps at FF and shift hold
++29.1 ps at SS; flat timing setup +6.5 ps at SS and hold +8.4 ps at FF, 0 of
+256 view entries over 5 ps, and the spine's parts as in the table above
+(``ev_valid`` 469.5 to 575.9 ps of 700, ``scan_out`` 601.0 to 628.5 ps of 690).
+The ECO levels' figures equal the third run's in the change beside the banks
+record: the flavour stage read -3.44 ps and then +12.17 ps after the same three
+swaps, ``fmt_slice_eco`` setup +12.2 ps at SS, hold +15.4 ps at FF, shift hold
++33.3 ps at SS, 5,998 nets rerouted, and its ``record`` check passed against
+the row that the working build wrote; flat timing with the ECO slice setup
++6.7 ps at SS, hold +8.4 ps at FF, 0 of 256 view entries over 5 ps; the
+location rule 3,664 of 3,671 beside the banks, 7 listed, 0 away. The spine's
+parts with the ECO slice stay within the budgets: ``ev_valid`` 476.1 to
+582.5 ps of 700, ``scan_out`` 600.5 to 636.6 ps of 690.
+
+``make handoff`` in the same clone at 1886e3d (1,560 s: the ECO top's views
+and the hand-off constraints of both ECO levels) passed every set's check
+against the flow's constraints, twelve sets, worst difference 0.0010 ps, and
+labelled the folder::
+
+    Alstonite-FMT release 1.1 candidate, with the minimum-pT ECO beside the banks, not a release
+    ...
+      fmt_slice_eco: PASS, signoff 1.6d
+        judged build/fmt_slice_eco/final/6_final.gds, the same as fmt_slice/fmt_slice.gds
+      alstonite_fmt_eco: PASS, signoff 1.6d
+        judged build/alstonite_fmt_eco/final/6_final.gds, the same as alstonite_fmt/alstonite_fmt.gds
+        judged build/fmt_slice_eco/final/6_final.gds, the same as fmt_slice/fmt_slice.gds
+
+    Own checks, from make signoff: commit c02fe9d, overall PASS
 
 Not run
 -------
 
-- No clean ``make signoff`` from a fresh clone at these sources. The levels
-  were built and judged target by target in the working build.
-- The hand-off constraints of the layouts with the change, and ``make
-  handoff``.
+- No sign-off run with the release bars (``--release``) at these sources, so
+  no release 1.1 is cut; release 1.0 stays the release.
+- The clone's ``make signoff`` did not start from one commit (see above); no
+  clone was laid at 1886e3d alone.
 
 The landing tests (``.ci/run`` in a fresh clone with an empty ``HOME``)
-passed 18 of 18 at 7d99128 in 14 min, and again at db0761a in 13 min.
+passed 18 of 18 at 7d99128 in 14 min, at db0761a in 13 min, and at 4d839fb in
+15 min.

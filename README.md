@@ -36,11 +36,14 @@ four placements (integration notes, budgets). With these constraints the
 frozen levels were rebuilt from an empty build folder in the working build at
 commit b951eb5 and signed off there: SIGNOFF PASS for `fmt_slice` and
 `alstonite_fmt`, with flat timing and every own check passing
-(`runs/shift_and_budgets.rst`). No clean `make signoff` from a fresh clone has
-run at these sources yet.
+(`runs/shift_and_budgets.rst`). A clean `make signoff` from a fresh clone
+(laid at c02fe9d and brought to 1886e3d, with changes to the ECO levels only,
+before its ECO levels began; 3 h 49 min on 15 cores) then passed every item at
+both the frozen levels and the levels with the change, with the same figures
+(`runs/shift_and_budgets.rst`, clean run).
 
-Release 1.1 is in progress and not signed off, so release 1.0 stays the
-release, built from commit 0d09817. Release 1.1 lays the same change beside
+Release 1.1 is in progress: its levels pass sign-off, but no release run
+has been made, so release 1.0 stays the release, built from commit 0d09817. Release 1.1 lays the same change beside
 the banks and routes only the nets that it touches (`runs/eco_beside_banks.rst`).
 Global routing holds every frozen wire; the detailed router routes the open
 nets with the frozen wires in place as its initial routing; a routed repair
@@ -55,8 +58,9 @@ for `alstonite_fmt_eco` (31 passed). Flat timing with it passes (setup
 +6.7 ps, hold +8.4 ps at FF, 0 of 256 view entries over 5 ps), and so does
 every own check of the ECO levels, the location rule among them (3,664 of
 3,671 cells beside the banks, 7 listed hold buffers on frozen paths, 0 away).
-No release run has been made for 1.1. The sources at this commit build that
-attempt, not release 1.0, with `make handoff`.
+The clean run above repeats these figures. No release run (`--release`) has
+been made for 1.1. The sources at this commit build that
+candidate, not release 1.0, with `make handoff`.
 
 The table gives release 1.0's figures, all from its release run.
 
@@ -96,7 +100,6 @@ estimates, and so is the power that the IR drop rests on (2.5 mW a bank).
 - A slice view holds one clock-to-output arc for the early and the late analysis, and the top's constraints derate it by 0.89 in the early analysis. In the release run the views agree with flat timing within 2.7 ps at every port group, but this rests on that fixed derate (`runs/fmt_slice_views.rst`).
 - Flat timing is the only check that sees a slew or capacitance limit inside a slice driven from the top: each level's sign-off stops at the other's boundary. The slice views now carry each input's slew limit, and the top's flow repairs to it (`runs/fmt_slice_views.rst`).
 - Release 1.0's final databases hold the tap and edge cells placed, not fixed; the finish stage now fixes them at both levels (at this commit's frozen build, sign-off passes with them fixed: `fmt_slice` 29 passed, `alstonite_fmt` 30).
-- No clean `make signoff` from a fresh clone has run with the shift constraints on the scan flops and the slice's `ev_valid` and `scan_out` budgets; the figures in `runs/shift_and_budgets.rst` come from the working build.
 - The setup stages of the slice and of the ECO slice (`flow/fmt_slice/route_setup.tcl`) run `flow/fmt_slice/extract.tcl` without counting it among their stamped inputs, so an edit to it alone does not rebuild them; the ECO's flavour stage counts it. Its last edit left the slice's extraction as it was (the routed stage is now a setting whose default is the slice's routing).
 - The flow checks the shift set's endpoints once, at scan stitching, and the functional set at every stage that repairs; later stages add only buffers.
 - The top's IR drop holds only for the bump pattern of `flow/alstonite_fmt/bumps.py`.
@@ -114,7 +117,7 @@ sign-off command `signoff`, which judges every level.
 | `make test` | the landing tests: model, vectors, bump points, the testbench with coverage and mutants at both levels, latency, four-state check, the slice through global placement with its floorplan and scan checks, and the early sign-off run of each level |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make signoff` | the frozen levels and then the levels with the change, all four sign-off runs and the own checks of both, with a summary in `build/signoff/summary.txt` |
-| `make` or `make handoff` | the design with the change and its views in `build/handoff`, labelled, with constraints by level, mode and corner checked against the flow's (release 1.0 at commit 0d09817; at this commit the release 1.1 attempt) |
+| `make` or `make handoff` | the design with the change and its views in `build/handoff`, labelled, with constraints by level, mode and corner checked against the flow's (release 1.0 at commit 0d09817; at this commit the release 1.1 candidate, labelled as not a release) |
 | `make eco-src`, `make eco-equiv`, `make eco-views`, `make eco-top-final` | the change: patched sources, the netlist transplant onto the routed slice with its proof, the ECO slice to GDS and views, and the top with the ECO slice |
 | `make eco-marked-picture`, `make eco-hold` | the ECO slice's picture with the change's cells marked; the routed repair stage of the ECO slice |
 
