@@ -262,5 +262,5 @@ Not run
   clone was laid at 1886e3d alone.
 
 The landing tests (``.ci/run`` in a fresh clone with an empty ``HOME``)
-passed 18 of 18 at 7d99128 in 14 min, at db0761a in 13 min, and at 4d839fb in
-15 min.
+passed 18 of 18 at 7d99128 in 14 min, at db0761a in 13 min, at 4d839fb in
+15 min, and at 752bff2 in 15 min.
